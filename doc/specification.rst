@@ -1,0 +1,346 @@
+.. ==========================================================================
+.. specification.rst: rxbf_slice design specification
+.. ==========================================================================
+
+==========================================
+rxbf_slice receive beamformer slice
+==========================================
+
+1 Design
+========
+
+``rxbf_slice`` is the plane-wave delay-and-sum receive beamformer slice of a
+32-channel ultrasound receiver die. Sixteen slices sit on each die, two
+channels each, and four dies serve a 128-element probe. Each slice filters its
+two ADC channels, keeps the echo record of the last transmit in SRAM, and adds
+the delayed and weighted samples of both channels onto a chain of partial sums
+that runs west to east through the slices. During a pass it adds one row of
+eight pixels every cycle.
+
+The slice is one flat hard macro in IHP SG13G2 with four two-port
+1024 x 32 SRAMs (``RM_IHPSG13_2P_1024x32_c2_bm_bist``). It runs at 100 MHz on
+the ADC sample clock and is configured over a 32-bit AHB-Lite slave on a 50 MHz
+fabric clock. The ports, the register map and the behaviour at the boundary
+are given in the interface document, *rxbf_slice ports and registers*. This
+document gives the structure, the sizes and the budgets behind it.
+
+1.1 Main figures
+----------------
+
+The following table lists the main figures of the slice.
+
+.. table:: Main figures
+
+   ============================== ====================================================
+   item                           value
+   ============================== ====================================================
+   channels                       2, 12-bit samples at 100 MSPS
+   filter                         second order, zeros at DC, one-cycle pole loop
+   echo buffer                    2 copies per channel, 2 banks of 1024 samples each
+   pixel columns per group        8, four per SRAM copy
+   window depth ``W``             16 samples (range 12 to 24)
+   apodization                    16 multipliers, 12 x 8 bits
+   partial sums                   8 columns x 28 bits, 3 cycles in to out
+   throughput                     one 8-pixel row per cycle
+   image of 128 x 512 pixels      8,383 cycles (limit 8,400)
+   compute clock                  ``clk``, 100 MHz
+   fabric clock                   ``hclk``, 50 MHz, asynchronous
+   ============================== ====================================================
+
+2 Units
+=======
+
+The slice is built from the units in the following table. Every kit cell that
+the RTL names sits in one of the four wrappers at the bottom of the table.
+
+.. table:: Units
+
+   ================= ====== =================================================================
+   unit              copies function
+   ================= ====== =================================================================
+   ``hpf_channel``   2      input register, zeros at DC, one-cycle pole loop, rounding, saturation
+   ``echo_lane``     4      record writer, one SRAM copy, reader on both ports, window, four taps,
+                            four apodization multipliers
+   ``delay_select``  1      stream input register, sixteen 64-way 2-bit increment selects
+   ``column_sum``    1      partial-sum input register, eight 3-input 28-bit adders, output register
+   ``pass_control``  1      group and row counters, double-buffered group setup, banks, status events
+   ``config_regs``   1      compute-side registers, weight and start-delay tables
+   ``ahb_slave``     1      AHB-Lite slave on ``hclk``, request and acknowledge handshake
+   ``echo_ram``      4      SRAM wrapper: port A write and read, port B read, DLY high, BIST off
+   ``clock_gate``    many   integrated clock gate ``sg13g2_slgcp_1``, test enable on ``scan_en``
+   ``sync_2ff``      3      two-stage synchronizer
+   ``reset_sync``    1      compute reset release, bypassed in test mode
+   ================= ====== =================================================================
+
+Lane ``k`` of channel ``n`` is SRAM copy ``k`` of that channel and serves
+columns ``4k`` to ``4k + 3`` of the current group.
+
+3 Filter
+========
+
+3.1 Arithmetic
+--------------
+
+The filter is the second-order recursive section described in *Project SEC:
+Design-Space Exploration for a Second-Order IIR Filter*, section "The Filter",
+with both zeros fixed at DC and a programmable pole pair. Unlike the
+transposed form of that section, the slice uses direct form I
+(state on both the input and the output), so the zeros are formed ahead of the
+loop. The interface document, section 3.2, gives the exact formats. The transfer function is
+
+``H(z) = (1 - z^-1)^2 / (1 + a1 z^-1 + a2 z^-2)``
+
+with ``a1`` and ``a2`` in [-2, 2) at 12 fraction bits. The state ``w`` carries
+two fraction bits against the input, so the rounding error of the recursion
+stays a quarter of an input step below the output's own rounding.
+
+3.2 Loop
+--------
+
+A sample arrives every cycle and the model fixes the rounding, so the pole
+loop cannot be pipelined by look-ahead, and no register can be moved out of
+it. The loop therefore runs in one cycle from ``w[n-1]`` through the ``a1``
+partial products, one carry-save tree, the final adder and the saturation back
+to ``w[n]``. The zeros term ``2^14 d[n]``, the ``a2`` product of ``w[n-2]`` and
+the rounding constant enter the same tree. No product is registered ahead of
+the loop, because a pre-formed ``a2`` product would hold the old coefficient
+across a coefficient change (design review R1). The ``a1`` partial products are
+Booth recoded from the active coefficient register, so only the partial-product
+select lies on the loop.
+
+The loop's budget at the slow corner is given in the following table.
+
+.. table:: Filter loop budget, slow corner
+
+   ======================================================= ==========
+   item                                                    ns
+   ======================================================= ==========
+   clock period                                            10.00
+   setup uncertainty                                       0.30
+   scan flop clock to output and setup, with 5% derate     0.90
+   left for the loop logic and wire                        8.80
+   ======================================================= ==========
+
+The worst slack of each loop at the slow corner is reported for every run by
+``scripts/loop_slack.tcl``, and no timing exception covers either loop.
+
+4 Echo buffer
+=============
+
+4.1 Organisation
+----------------
+
+Each channel writes every filtered sample into both of its SRAM copies. A word
+holds two consecutive samples, the even one in bits [11:0] and the odd one in
+bits [27:16], and the other bits are written as zero. The word address is
+``{bank, index[9:1]}``, so each bank of 512 words holds one 1024-sample record.
+Bank choice and the complete flags follow the interface document, section 4.
+
+4.2 Port use
+------------
+
+Port A writes one word every second cycle while a record is captured at the
+full sample rate, and reads in every cycle that the writer leaves free. Port B
+reads in every cycle. A lane therefore reads at least 1.5 words, or 3 samples,
+a cycle, which is the largest step of the window base in one row. The SRAM's
+read data goes straight into a register at its pins.
+
+5 Realignment window
+====================
+
+Each lane holds a window of ``W`` samples starting at its base, which is the
+smallest pointer among the lane's columns with a distance of 63 or less, plus
+a read-ahead of fetched words. A column beyond distance 63 keeps a frozen
+pointer and is left out of the base, because its pointer would otherwise hold
+the base back (design review R2). A tap reads ``pointer - base``, and a tap
+outside ``[0, W - 1]`` reads zero. It sets the WINDOW flag only when its gated
+weight is not zero (design review R8), so the columns outside the aperture do
+not hide a real fault.
+
+The window depth sets the smallest usable f-number and not the throughput.
+Across the four columns of a lane the pointers spread by the difference of the
+receive delays over three pitches. With a pitch ``p`` in samples and an
+f-number ``F``, the spread at the aperture edge is about
+``3 p / sqrt(1 + (2F)^2)`` samples, and it must stay below ``W``.
+
+At a group change the window is refilled from the new base through both
+ports. The refill needs at most 13 words at 1.5 words a cycle, plus three
+cycles of SRAM and register latency:
+
+``13 / 1.5 + 3 = 11.7``, so 12 cycles
+
+for every ``W`` from 12 to 24. The gap between groups is therefore 12 cycles,
+and ``W`` does not change the throughput (design review R9).
+
+6 Pass
+======
+
+6.1 Group setup
+---------------
+
+A pass covers ``GROUPS`` column groups of ``ROWS`` rows. The setup of a group
+(for each channel and column the distance, select index, start pointer, weight
+and aperture threshold) is computed sequentially through one read port of the
+tables while the previous group runs, and is held in a second register set.
+The first group's setup is computed after START. ROWS is at least 32, so the
+setup of the next group is always ready at the end of a group.
+
+6.2 Image time
+--------------
+
+A 128-column image of 512 rows takes
+
+``16 x 512 + 15 x 12 + 8 + 3 = 8,383 cycles``
+
+from the first stream row to the last partial-sum row, against the limit of
+8,400 cycles and a transmit interval of 10,000 cycles at 100 MHz.
+
+6.3 Partial-sum chain
+---------------------
+
+The partial sums are registered at the west pins, at the adders and at the
+east pins, a latency of 3 cycles against the limit of 4. Each stage's data
+registers are clock gated by that stage's valid bit, and the valid pipeline is
+not gated, so the last rows of a group leave the slice without waiting for the
+next group (design review R10). The sum of 128 channels stays below ``2^26``,
+so the 28-bit sum cannot overflow in a full probe.
+
+7 Clocks and resets
+===================
+
+7.1 Clocks
+----------
+
+The following table gives the clocks.
+
+.. table:: Clocks
+
+   ========= ====== ========== =========== ================ =======================
+   clock     mode   period ns  setup unc.  hold unc.        source
+   ========= ====== ========== =========== ================ =======================
+   ``clk``   func   10         0.30        0.05             ADC sample clock
+   ``hclk``  func   20         0.60        0.05             fabric clock
+   ``clk``   shift  40         0.30        0.05             scan clock
+   ``hclk``  shift  40         0.60        0.05             scan clock
+   ========= ====== ========== =========== ================ =======================
+
+``clk`` and ``hclk`` are asynchronous. Every register lives in the compute
+domain except the AHB-Lite slave. A transfer crosses over a four-phase request
+and acknowledge handshake with the address, write data and read data held
+stable while the request or acknowledge is high. Only the request, the
+acknowledge and the compute reset state are synchronized. The held registers
+have no reset and load only while both request and acknowledge are low, so a
+reset of one side cannot change a value that the other side is sampling
+(design review R3).
+
+7.2 Resets
+----------
+
+``rst_n`` is asserted asynchronously and released synchronously to ``clk`` by
+the die, within an input delay of 5.0 ns, so that every slice on the die
+leaves reset in the same cycle. Its release is timed at the reset
+synchronizer's flops (recovery and removal), which therefore cannot resolve
+late, and the compute domain leaves reset exactly two cycles after ``rst_n``
+is first sampled high. ``hresetn`` follows AHB-Lite: asserted asynchronously,
+released synchronously to ``hclk`` and timed as an AHB input, so the slave is
+live in the first ``hclk`` cycle after it rises (design review R4).
+
+The minimum reset lengths follow from what each reset must clear.
+
+.. table:: Minimum reset length
+
+   ========== ================== ===================================================
+   reset      minimum low time   reason
+   ========== ================== ===================================================
+   ``rst_n``  8 ``clk`` cycles   two ``hclk`` edges of the synchronizer that tells
+                                 the slave the compute domain is in reset (40 ns),
+                                 plus one ``hclk`` cycle of phase, plus margin
+   ``hresetn``2 ``hclk`` cycles  one edge clears the slave, one more for the
+                                 request to fall before the slave is live
+   ========== ================== ===================================================
+
+7.3 Test
+--------
+
+Every flip-flop is a scan flop (``sg13g2_sdfrbp_1``). Chains 0 to 2 are on
+``clk`` and chain 3 on ``hclk``, and no chain ends on a synchronizer's first
+stage. In ``shift`` mode ``scan_en`` and ``test_mode`` are high and both clocks
+run at 25 MHz. The clock gates pass the clock while ``scan_en`` is high.
+``test_mode`` bypasses the compute reset synchronizer, so the reset is
+controlled from its pin during test.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline is an L: a rectangle of aspect 1.6:1 with the long side east-west,
+less a notch at the northeast corner of a quarter of the width and a third of
+the height. The notch holds the ADC bank's reference buffer, and nothing of the
+slice (cells, wires or grid) enters it. Utilization is the area of the standard
+cells and macros over the core area with the notch excluded, and starts at 52%.
+
+8.2 Macros and regions
+----------------------
+
+The SRAMs sit in two rows with their pin edges facing a logic band across the
+middle. Channel 0's lanes are against the north edge (R0, pins facing south),
+lane 0 at the west corner and lane 1 just west of the notch. Channel 1's lanes
+are against the south edge (MX, pins facing north), lane 0 at the west corner
+and lane 1 at the east corner. Columns 0 to 3 are formed in the west half of
+the band and columns 4 to 7 in the east half. Each SRAM has a 20 um halo.
+
+.. table:: Regions
+
+   ======================================= =============================================
+   region                                  contents
+   ======================================= =============================================
+   north pocket between the north SRAMs    sample pins, ``clk``, both filters
+   south edge between the south SRAMs      stream pins and register, ``delay_select``,
+                                           AHB pins, ``ahb_slave``, ``config_regs``, scan
+   band between the SRAM rows              pointers and windows at each SRAM's pins, taps,
+                                           multipliers, ``column_sum``
+   west and east edges, band height        partial-sum pins, 20 um clear of the SRAM rows
+   ======================================= =============================================
+
+``psum_in_data[i]`` and ``psum_out_data[i]`` are placed at the same height in
+the same order, so that neighbouring slices abut.
+
+9 Power
+=======
+
+Signals use Metal1 to Metal5. The grid has Metal1 followpins, Metal5 horizontal
+straps that also cross each SRAM's Metal4 supply pins, and TopMetal1 vertical
+straps, which are the block's supply pins. TopMetal2 belongs to the die.
+``VDDARRAY!`` joins ``VDD``.
+
+The requirements allow 2% static drop per rail for the die as a whole. The
+die's TopMetal2 grid and the slice's own grid are in series, so the limit is
+shared: 1.5% for the slice, measured from the points where the die's TopMetal2
+rails cross the TopMetal1 straps, and 0.5% for the die's grid up to those
+points (design review R6). The four SRAMs alone draw about 27 mA at the slow
+corner (49.3 uW/MHz, 100 MHz, 1.5 accesses a cycle, four macros).
+
+10 Timing budgets
+=================
+
+The following table gives the budgets at the slow corner with 5% derate.
+
+.. table:: Timing budgets
+
+   ============================== ===================================================
+   path                           budget
+   ============================== ===================================================
+   SRAM read to capture register  clock to data out 7.48 ns, 7.85 ns with derate,
+                                  against 9.7 ns, so 1.85 ns for wire, setup and skew
+   filter loop                    8.8 ns for the loop logic and wire (section 3.2)
+   delay stream input             5.5 ns outside, 4.2 ns inside to the input register
+   samples                        3.5 ns outside, 6.2 ns inside
+   partial sums                   4.0 ns outside each way, three register stages
+   AHB-Lite                       9 ns outside each way at 20 ns
+   compute reset release          5.0 ns outside, recovery at the synchronizer
+   clock crossings                at most 10 ns, clock latency ignored, no hold check
+   hold at SRAM inputs            0.92 to 1.04 ns at the slow corner, 0.40 ns at the
+                                  fast corner, met by hold buffering after the tree
+   ============================== ===================================================
