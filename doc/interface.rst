@@ -46,7 +46,7 @@ the side of the macro outline on which the pins are placed.
    ``psum_in_valid``    in    1     west   partial-sum row valid
    ``psum_out_data``    out   224   east   partial sums with this slice added
    ``psum_out_valid``   out   1     east   partial-sum row valid
-   ``dly_data``         in    128   south  delay-increment row, 2 bits per distance
+   ``dly_data``                                                               in    128   south  delay-increment row, 2 bits per distance
    ``dly_valid``        in    1     south  delay-increment row valid
    ``hclk``             in    1     south  fabric clock, 50 MHz
    ``hresetn``          in    1     south  fabric reset, active low (section 9)
@@ -92,15 +92,15 @@ formats are fixed, so the reference model and the RTL agree bit for bit.
 
 .. table:: Filter quantities
 
-   ======================================================================= =============================================
-   quantity                                                                format
-   ======================================================================= =============================================
-   ``x[n]``                                                                12 bits
-   ``d[n] = x[n] - 2 x[n-1] + x[n-2]``                                     14 bits, exact
-   ``a1``, ``a2``                                                          14 bits, 12 fraction bits, range [-2, 2)
+   ========================================================================== =============================================
+   quantity                                                                   format
+   ========================================================================== =============================================
+   ``x[n]``                                                                   12 bits
+   ``d[n] = x[n] - 2 x[n-1] + x[n-2]``                                        14 bits, exact
+   ``a1``, ``a2``                                                             14 bits, 12 fraction bits, range [-2, 2)
    ``w[n] = sat16(floor((2^14 d[n] - a1 w[n-1] - a2 w[n-2] + 2^11) / 2^12))`` 16 bits, 2 fraction bits against the input
-   ``y[n] = sat12(floor((w[n] + 2) / 4))``                                 12 bits
-   ======================================================================= =============================================
+   ``y[n] = sat12(floor((w[n] + 2) / 4))``                                    12 bits
+   ========================================================================== =============================================
 
 ``sat16`` and ``sat12`` clamp to the signed range of 16 and 12 bits. The
 transfer function is ``(1 - z^-1)^2 / (1 + a1 z^-1 + a2 z^-2)`` and both
@@ -117,7 +117,10 @@ is therefore filtered with one pair from its first sample. The filter state
 start.
 
 Reset clears both pairs and the state. ``CTRL.CLEAR`` clears the state of both
-channels and leaves the coefficients. A COEF write that reaches the compute
+channels and leaves the coefficients. A clear acts ahead of the samples that
+reach the filter in the cycle after the write and later. The order of a clear
+and the samples within 8 cycles of the write is free, and the bench keeps
+samples 8 cycles away from a CLEAR write. A COEF write that reaches the compute
 domain in the same cycle as a record-start sample reaches the filter may apply
 to that record or to the next one; the order is free within that cycle. The
 bench keeps COEF writes at least 16 cycles away from record starts.
@@ -159,7 +162,10 @@ The writer never writes the bank that an active pass reads.
 
 A record whose sample 1023 is on ``adcN_data`` in cycle t is complete for a
 pass whose START write reaches the compute domain in cycle t + 8 or later. The
-order of the two is free within those 8 cycles.
+order of the two is free within those 8 cycles. A record start is judged
+against the pass (first or second rule above) when it reaches the writer, 4
+cycles after the port, so a record start within 8 cycles of the start or end of
+a pass may follow either rule.
 
 5 Pass
 ======
@@ -188,9 +194,13 @@ gap, or a row before group 0 is ready, is ignored and sets ``STATUS.GAP``.
 Group 0 is ready no later than 64 cycles after the START write has completed
 on the AHB bus. Rows while no pass is active are ignored and set no flag.
 
-After the last row of the last group the pass ends: ``STATUS.ACTIVE`` clears
-and ``STATUS.DONE`` is set within 16 cycles. A write of ``CTRL.STOP`` ends an
-active pass at once, rows after it are ignored, and ``DONE`` is not set.
+The last group has no gap. The pass ends with the last row of its last group:
+``STATUS.ACTIVE`` clears and ``STATUS.DONE`` is set within 16 cycles, while the
+last rows are still in the pipeline. Rows after the last row are ignored and
+set no flag. A write of ``CTRL.STOP`` ends an active pass at once. A row in the
+cycle in which STOP reaches the pass control, and every row after it, is
+ignored, and ``DONE`` is not set. Rows accepted before STOP still leave with
+their products.
 
 5.3 Pointers and window
 -----------------------
@@ -205,8 +215,12 @@ pixel column. Row ``r`` of the group (r = 0 to ROWS - 1) then uses
 
 ``p_r = p_(r-1) + inc_r[d]``, with ``p_(-1) = P``,
 
-where ``inc_r[d]`` is the 2-bit increment of distance ``d`` in that row. A
-frozen column keeps its pointer.
+where ``inc_r[d]`` is the 2-bit increment of distance ``d`` in that row, so
+row 0 already adds its own increment. For example, with ``P = 100`` and
+increments 2, 3 and 0 in rows 0 to 2, the taps read samples 102, 105 and 105.
+A frozen column keeps its pointer, its tap reads zero and it sets no flag. A
+lane none of whose columns is at distance 63 or less has no base, and all its
+taps read zero.
 
 Lane ``k`` of channel ``n`` serves columns ``4k`` to ``4k + 3``. Its window
 base in row ``r`` is the smallest ``p_r`` of its columns with ``d`` of 63 or
@@ -262,7 +276,8 @@ lives in the compute domain. Reserved bits read as zero and ignore writes.
    0x010     ELEM         RW     0       [6:0] e_0, [22:16] e_1 (unsigned)
    0x014     GEOM         RW     see     [3:0] GROUPS - 1 (reset 15), [25:16] ROWS (reset 512)
    0x018     APER         RW     0       [7:0] SLOPE, [25:16] ROW_OFFSET (both unsigned)
-   0x01C     STEER        RW     0       [11:0] OFFSET (signed), [23:16] STEER (signed)
+   0x01C     STEER        RW     0       [11:0] OFFSET (signed), [23:16] STEER (signed), read back
+                                          as written, not sign extended
    0x100     WEIGHT[d]    RW     0       [7:0] weight of distance d, at 0x100 + 4d
    0x200     START[d]     RW     0       [9:0] start delay of distance d, at 0x200 + 4d
    ========= ============ ====== ======= ===============================================

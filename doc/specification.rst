@@ -124,6 +124,26 @@ The loop's budget at the slow corner is given in the following table.
 The worst slack of each loop at the slow corner is reported for every run by
 ``scripts/loop_slack.tcl``, and no timing exception covers either loop.
 
+3.3 Pipeline
+------------
+
+A sample on ``adcN_data`` in cycle t leaves the filter in cycle t + 4: input
+register, zeros and history, pole loop, output rounding and saturation. The
+active coefficient pair is held Booth recoded (seven radix-4 digits each), and
+is loaded from the pending pair as the record-start sample enters the zeros
+stage. The filter registers are clock gated by the valid bit of their stage,
+and the valid, start and clear pipeline runs on the free clock.
+
+3.4 Dead band
+-------------
+
+The state carries two fraction bits against the input, so a pole pair close
+to the unit circle has a dead band in which the recursion settles on a
+non-zero value. For a Butterworth pair with a 1 MHz corner, a full-scale step
+settles at about +29 output counts instead of 0, and the worst case is about
+32 counts. This follows from the formats of the interface document and is
+matched bit for bit by the reference model.
+
 4 Echo buffer
 =============
 
@@ -157,6 +177,21 @@ outside ``[0, W - 1]`` reads zero. It sets the WINDOW flag only when its gated
 weight is not zero (design review R8), so the columns outside the aperture do
 not hide a real fault.
 
+The window is a circular buffer of ``N = 2 ceil((W + 12) / 2)`` samples (24
+at ``W`` = 12), held as ``N / 2`` word slots. A word goes to slot
+``(word - first word of the group) mod N/2``, and the slot of the base moves
+with the base, so a tap is one N-way select at
+``(base slot + pointer - base) mod N``. The 12 samples of read-ahead cover
+three rows of base movement between the reader and the first tap that a new
+read can serve (9), word alignment (2) and the uneven rate of port A (1).
+
+The reader keeps a fetch word ahead of the base. Port B reads the next word
+whenever the read-ahead has room, and port A the word after it when there is
+room for two and the writer leaves the port free. A word chosen in cycle c can
+serve a tap in cycle c + 4: address register at the pins, SRAM access, capture
+register at the pins, window slot. Reads run only during a pass, so they never
+meet a new record's writes in the same bank.
+
 The window depth sets the smallest usable f-number and not the throughput.
 Across the four columns of a lane the pointers spread by the difference of the
 receive delays over three pitches. With a pitch ``p`` in samples and an
@@ -170,7 +205,33 @@ cycles of SRAM and register latency:
 ``13 / 1.5 + 3 = 11.7``, so 12 cycles
 
 for every ``W`` from 12 to 24. The gap between groups is therefore 12 cycles,
-and ``W`` does not change the throughput (design review R9).
+and ``W`` does not change the throughput (design review R9). With the last row
+of a group on the pins in cycle t, the reader restarts at the new base at edge
+t + 3 and has 13 issue cycles before the next group's first tap at t + 20. At
+1.5 words a cycle that is 19.5 words against the 18 slots needed at
+``W`` = 24.
+
+5.1 Window depth
+----------------
+
+The trial synthesis of the whole RTL (Yosys, flat, typical library, SRAMs as
+black boxes, before scan and buffering) gave the counts below. The planned
+size is about 32,000 cells, and ``W`` = 12 comes nearest it, so the released
+slice uses ``W`` = 12. The sixteen 12 x 8 multipliers (about 540 cells each)
+and the filters (about 2,400 cells each) are larger than the plan's estimates.
+
+.. table:: Trial synthesis by window depth
+
+   ===== ======== ========= ============
+   W     cells    flops     clock gates
+   ===== ======== ========= ============
+   12    37,242   7,137     319
+   16    39,177   7,329     327
+   24    40,635   7,761     343
+   ===== ======== ========= ============
+
+At ``W`` = 12 the pointers of a lane's four columns may spread by at most 11
+samples, which the workload's f-number of 1.2 keeps.
 
 6 Pass
 ======
@@ -185,7 +246,37 @@ tables while the previous group runs, and is held in a second register set.
 The first group's setup is computed after START. ROWS is at least 32, so the
 setup of the next group is always ready at the end of a group.
 
-6.2 Image time
+The setup of the next group starts eight cycles after the last row of a
+group has passed the first stage, and takes 16 table reads, 18 cycles in all.
+Group 0 is ready 32 cycles after START reaches the pass control.
+
+6.2 Pipeline
+------------
+
+The following table gives the stage of each step for a stream row on the pins
+in cycle t. Stage k loads at edge t + k.
+
+.. table:: Row pipeline
+
+   ===== ==============================================================
+   stage contents
+   ===== ==============================================================
+   0     stream register at the pins
+   1     64-way increment selects, row acceptance and row index
+   2     aperture gates (row against onset), increments delayed
+   3     lane input register
+   4     column pointers
+   5     window base, base slot, fetched and range checks
+   6     pointer less base, window check, tap slot, flag events
+   7     tap select
+   8     products, read by the adders
+   ===== ==============================================================
+
+The partial-sum row of cycle t + 8 is registered at the west pins at edge
+t + 8, at the adders at t + 9 and at the east pins at t + 10. The lanes load
+a zero product for a row that was not accepted, so the adders need no mask.
+
+6.3 Image time
 --------------
 
 A 128-column image of 512 rows takes
@@ -195,7 +286,7 @@ A 128-column image of 512 rows takes
 from the first stream row to the last partial-sum row, against the limit of
 8,400 cycles and a transmit interval of 10,000 cycles at 100 MHz.
 
-6.3 Partial-sum chain
+6.4 Partial-sum chain
 ---------------------
 
 The partial sums are registered at the west pins, at the adders and at the
@@ -249,15 +340,15 @@ The minimum reset lengths follow from what each reset must clear.
 
 .. table:: Minimum reset length
 
-   ========== ================== ===================================================
-   reset      minimum low time   reason
-   ========== ================== ===================================================
-   ``rst_n``  8 ``clk`` cycles   two ``hclk`` edges of the synchronizer that tells
-                                 the slave the compute domain is in reset (40 ns),
-                                 plus one ``hclk`` cycle of phase, plus margin
-   ``hresetn``2 ``hclk`` cycles  one edge clears the slave, one more for the
-                                 request to fall before the slave is live
-   ========== ================== ===================================================
+   =========== ================== ===================================================
+   reset       minimum low time   reason
+   =========== ================== ===================================================
+   ``rst_n``   8 ``clk`` cycles   two ``hclk`` edges of the synchronizer that tells
+                                  the slave the compute domain is in reset (40 ns),
+                                  plus one ``hclk`` cycle of phase, plus margin
+   ``hresetn`` 2 ``hclk`` cycles  one edge clears the slave, one more for the
+                                  request to fall before the slave is live
+   =========== ================== ===================================================
 
 7.3 Test
 --------
