@@ -247,8 +247,8 @@ The first group's setup is computed after START. ROWS is at least 32, so the
 setup of the next group is always ready at the end of a group.
 
 The setup of the next group starts eight cycles after the last row of a
-group has passed the first stage, and takes 16 table reads, 18 cycles in all.
-Group 0 is ready 32 cycles after START reaches the pass control.
+group has passed the first stage, and takes 16 table reads, 19 cycles in all.
+Group 0 is ready 33 cycles after START reaches the pass control.
 
 6.2 Pipeline
 ------------

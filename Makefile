@@ -1,0 +1,73 @@
+# ==========================================================================
+# Makefile: build, test and sign-off targets of rxbf_slice
+# ==========================================================================
+
+SHELL   := /bin/bash
+DESIGN  := rxbf_slice
+CONFIG  := signoff/$(DESIGN).toml
+PYTHON  ?= python3
+THREADS     ?= 8
+SIM_THREADS ?= 4
+
+export TMPDIR ?= /tmp
+
+.PHONY: all ci ci-function ci-layout cases model-test bench function mutants early floorplan-check signoff clean
+
+all: ci
+
+# --------------------------------------------------------------------------
+# Reference model and bench
+# --------------------------------------------------------------------------
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIM_THREADS) --out build/signoff/function
+
+mutants:
+	signoff run $(CONFIG) --only mutants,coverage -j $(SIM_THREADS) --out build/signoff/mutants
+
+# --------------------------------------------------------------------------
+# Physical flow
+# --------------------------------------------------------------------------
+
+include flow/flow.mk
+
+early: place
+	signoff run $(CONFIG) --early $(FLOW_PLACED_ODB) --out build/signoff/early
+
+floorplan-check: place
+	FLOORPLAN_ODB=$(FLOW_PLACED_ODB) openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+
+# --------------------------------------------------------------------------
+# Continuous integration: model, bench, mutants, flow to global placement
+# --------------------------------------------------------------------------
+
+# The bench side and the layout side are independent, so `make -j2 ci` runs
+# them side by side
+ci: ci-function ci-layout
+
+ci-function: model-test
+	$(MAKE) function
+
+ci-layout:
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) floorplan-check
+
+# --------------------------------------------------------------------------
+# Full sign-off and hand-off views
+# --------------------------------------------------------------------------
+
+signoff: finish
+	signoff run $(CONFIG) --out build/signoff/$(DESIGN)
+
+clean:
+	rm -rf build/flow build/signoff

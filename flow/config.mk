@@ -1,0 +1,90 @@
+# ==========================================================================
+# config.mk: OpenROAD-flow-scripts settings of rxbf_slice
+# ==========================================================================
+
+RXBF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export SRAM_NAME  = RM_IHPSG13_2P_1024x32_c2_bm_bist
+SRAM_DIR         = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# ==========================================================================
+# Design and views
+# ==========================================================================
+
+export DESIGN_NAME          = rxbf_slice
+export PLATFORM             = ihp-sg13g2
+export VERILOG_FILES        = $(sort $(wildcard $(RXBF_ROOT)/rtl/*.sv))
+export SDC_FILE             = $(RXBF_ROOT)/constraints/rxbf_slice_func.sdc
+export RXBF_SDC             = $(SDC_FILE)
+
+# Scan ports timed with scan_en free, see the functional SDC
+export RXBF_FLOW_SCAN       = 1
+
+export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_LIBS      = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+
+# Timing and repair use both corners, and synthesis maps at the slow one
+export CORNERS              = slow fast
+export LIB_FILES            = $(SLOW_LIB_FILES)
+
+# ==========================================================================
+# Synthesis
+# ==========================================================================
+
+# The default ABC script maps slow logic on this kit, and leaves a buffer
+# for about every logic cell
+export SYNTH_HDL_FRONTEND     = slang
+export ABC_AREA               = 1
+export REMOVE_ABC_BUFFERS     = 1
+export ABC_CLOCK_PERIOD_IN_PS = 10000
+
+# Flat synthesis merged equal registers of the four lanes, so that one flop
+# drove logic on both sides of the die. Units above 2,000 gate equivalents
+# (lanes, pole loops, pass control, delay select, tables) keep their own
+# hierarchy through synthesis.
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 2000
+
+# ==========================================================================
+# Floorplan
+# ==========================================================================
+
+export PRE_FLOORPLAN_TCL    = $(RXBF_ROOT)/flow/outline.tcl
+export POST_FLOORPLAN_TCL   = $(RXBF_ROOT)/flow/floorplan.tcl
+export MAKE_TRACKS          = $(RXBF_ROOT)/flow/tracks.tcl
+export FASTROUTE_TCL        = $(RXBF_ROOT)/flow/fastroute.tcl
+export MACRO_PLACEMENT_TCL  = $(RXBF_ROOT)/flow/macros.tcl
+export MACRO_PLACE_HALO     = 20 20
+export PDN_TCL              = $(RXBF_ROOT)/flow/pdn.tcl
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = Metal5
+
+# ==========================================================================
+# Placement
+# ==========================================================================
+
+export PLACE_DENSITY         = 0.55
+export GPL_TIMING_DRIVEN    ?= 0
+export POST_GLOBAL_PLACE_TCL = $(RXBF_ROOT)/flow/scan_stitch.tcl
+
+# ==========================================================================
+# Clock tree
+# ==========================================================================
+
+# The SDC is sourced again once the tree is built, so that port budgets
+# count from the mean clock arrival before timing repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(RXBF_ROOT)/flow/post_cts.tcl
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export HOLD_SLACK_MARGIN      = 0.03
+
+# ==========================================================================
+# Routing and finish
+# ==========================================================================
+
+export PRE_GLOBAL_ROUTE_TCL = $(RXBF_ROOT)/flow/global_route.tcl
+export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

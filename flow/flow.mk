@@ -1,0 +1,40 @@
+# ==========================================================================
+# flow.mk: physical flow targets on OpenROAD-flow-scripts
+# ==========================================================================
+
+FLOW_HOME  ?= /opt/orfs/flow
+THREADS    ?= 8
+
+FLOW_WORK          := $(CURDIR)/build/flow
+FLOW_RESULTS       := $(FLOW_WORK)/results/ihp-sg13g2/rxbf_slice/base
+FLOW_SYNTH_NETLIST := $(FLOW_RESULTS)/1_synth.v
+FLOW_PLACED_ODB    := $(FLOW_RESULTS)/3_3_place_gp.odb
+FLOW_FINAL_ODB     := $(FLOW_RESULTS)/6_final.odb
+FLOW_FINAL_GDS     := $(FLOW_RESULTS)/6_final.gds
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(THREADS)
+
+.PHONY: synth floorplan place cts route finish
+
+synth:
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+# Through global placement and scan stitching
+place: floorplan
+	$(ORFS) $(FLOW_PLACED_ODB)
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
+

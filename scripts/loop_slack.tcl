@@ -1,0 +1,94 @@
+# ==========================================================================
+# loop_slack.tcl: worst setup slack of each filter pole loop
+# ==========================================================================
+
+set root  [file normalize [file join [file dirname [info script]] ..]]
+set sram  RM_IHPSG13_2P_1024x32_c2_bm_bist
+set kit   $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# Database or netlist from $LOOP_DESIGN, else the placed database
+if {[info exists ::env(LOOP_DESIGN)]} {
+    set design $::env(LOOP_DESIGN)
+} else {
+    set design build/flow/results/ihp-sg13g2/rxbf_slice/base/3_3_place_gp.odb
+}
+if {![file exists $design]} {
+    puts "LOOP FAIL: no design $design"
+    exit 1
+}
+
+# ==========================================================================
+# Design at the slow corner
+# ==========================================================================
+
+read_liberty $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $srams/lib/${sram}_slow_1p08V_125C.lib
+
+if {[file extension $design] eq ".odb"} {
+    read_db $design
+} else {
+    read_lef $kit/lef/sg13g2_tech.lef
+    read_lef $kit/lef/sg13g2_stdcell.lef
+    read_lef $srams/lef/$sram.lef
+    read_verilog $design
+    link_design rxbf_slice
+}
+
+# A database from clock tree synthesis on is timed on its tree
+set placed 0
+if {[ord::get_db_block] ne "NULL"} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match "clkbuf_*" [$inst getName]]} {
+            set ::clock_tree_built 1
+        }
+        if {[$inst isPlaced]} {
+            set placed 1
+        }
+    }
+}
+read_sdc [file join $root constraints/rxbf_slice_func.sdc]
+
+set parasitics [file rootname $design].spef
+if {[file exists $parasitics]} {
+    read_spef $parasitics
+} elseif {$placed} {
+    source $kit/setRC.tcl
+    estimate_parasitics -placement
+}
+
+# ==========================================================================
+# Loops
+# ==========================================================================
+
+# The loop runs from the w[n-1] registers (state1) of each hpf_channel
+# through the pole recursion back to themselves
+
+set channels {}
+foreach cell [get_cells -quiet *state1*] {
+    set name [get_full_name $cell]
+    if {[regexp {^(.*hpf[^./]*)[./]state1} $name -> channel]} {
+        dict lappend channels $channel $cell
+    }
+}
+if {[dict size $channels] != 2} {
+    puts "LOOP FAIL: found [dict size $channels] filter channels with state1 registers, not 2"
+    exit 1
+}
+
+set failed 0
+foreach channel [lsort [dict keys $channels]] {
+    set cells [dict get $channels $channel]
+    set label [regsub {^u_} [lindex [split $channel ./] end] ""]
+    set paths [find_timing_paths -path_delay max -group_path_count 1 \
+        -from [get_pins -of_objects $cells -filter "name == CLK"] \
+        -to   [get_pins -of_objects $cells -filter "name == D"]]
+    if {![llength $paths]} {
+        puts "LOOP FAIL: no path from $channel state1 back to itself"
+        set failed 1
+        continue
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    puts [format "LOOP %s slack_ns %.3f" $label $slack]
+}
+exit $failed
