@@ -28,7 +28,7 @@ set_timing_derate -late  1.05 -net_delay
 # ==========================================================================
 
 # test_mode is strapped low in function, which keeps the reset synchronizer
-# in the reset path. scan_en is set in the scan section below.
+# in the reset path. scan_en is left free, see the scan section below.
 set_case_analysis 0 [get_ports test_mode]
 
 # ==========================================================================
@@ -104,27 +104,17 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # Scan ports
 # ==========================================================================
 
-if {[info exists ::env(RXBF_FLOW_SCAN)]} {
-    # The physical flow leaves scan_en free and times the scan ports at half
-    # a period, so that its hold repair also covers the shift paths between
-    # scan flops, which function shares. scan_en fans out to every flop on
-    # both clocks, so its short budget keeps its tree inside the crossing
-    # bound of the hclk flops.
-    set_input_delay  {*}$clk_outside  -min 0.0  [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2]}]
-    set_input_delay  {*}$clk_outside  -max 5.0  [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
-    set_input_delay  {*}$clk_outside  -max 2.0  [get_ports scan_en]
-    set_output_delay {*}$clk_outside  -min 0.0  [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-    set_output_delay {*}$clk_outside  -max 5.0  [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-    set_input_delay  {*}$hclk_outside -min 0.0  [get_ports scan_in[3]]
-    set_input_delay  {*}$hclk_outside -max 10.0 [get_ports scan_in[3]]
-    set_output_delay {*}$hclk_outside -min 0.0  [get_ports scan_out[3]]
-    set_output_delay {*}$hclk_outside -max 10.0 [get_ports scan_out[3]]
-} else {
-    # The die holds scan_en low in function
-    set_case_analysis 0 [get_ports scan_en]
-
-    # With scan_en low a scan input reaches only the unselected scan data pin
-    # of its chain's first flop, and the die does not read scan_out
-    set_false_path -from [get_ports scan_in*]
-    set_false_path -to   [get_ports scan_out*]
-}
+# The specification gives the scan ports no budget in function, so they get
+# half a period. scan_en stays free, so that the flow also repairs hold on
+# the shift paths between scan flops, which function shares. It fans out to
+# every flop on both clocks, so its short budget keeps its tree inside the
+# crossing bound of the hclk flops.
+set_input_delay  {*}$clk_outside  -min 0.0  [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay  {*}$clk_outside  -max 5.0  [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay  {*}$clk_outside  -max 2.0  [get_ports scan_en]
+set_output_delay {*}$clk_outside  -min 0.0  [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay {*}$clk_outside  -max 5.0  [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_input_delay  {*}$hclk_outside -min 0.0  [get_ports scan_in[3]]
+set_input_delay  {*}$hclk_outside -max 10.0 [get_ports scan_in[3]]
+set_output_delay {*}$hclk_outside -min 0.0  [get_ports scan_out[3]]
+set_output_delay {*}$hclk_outside -max 10.0 [get_ports scan_out[3]]

@@ -16,8 +16,6 @@ export VERILOG_FILES        = $(sort $(wildcard $(RXBF_ROOT)/rtl/*.sv))
 export SDC_FILE             = $(RXBF_ROOT)/constraints/rxbf_slice_func.sdc
 export RXBF_SDC             = $(SDC_FILE)
 
-# Scan ports timed with scan_en free, see the functional SDC
-export RXBF_FLOW_SCAN       = 1
 
 export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
 export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM_NAME).gds

@@ -266,3 +266,6 @@ dict for {index order} $chains {
 
     puts "Scan chain $index: [llength $order] flops on [lindex $chain_clocks $index]"
 }
+
+# Port buffers and the chain buffers join the grid
+global_connect

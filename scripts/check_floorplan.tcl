@@ -427,6 +427,25 @@ foreach net {VDD VSS} {
     }
 }
 
+# Every supply pin of every instance on a supply net
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+            if {[incr unconnected] <= 5} {
+                miss "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a supply net"
+            }
+        }
+    }
+}
+if {$unconnected > 5} {
+    miss "[expr {$unconnected - 5}] more unconnected supply pins"
+}
+
 # ==========================================================================
 # Scan
 # ==========================================================================
