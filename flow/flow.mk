@@ -12,7 +12,9 @@ FLOW_PLACED_ODB    := $(FLOW_RESULTS)/3_3_place_gp.odb
 FLOW_FINAL_ODB     := $(FLOW_RESULTS)/6_final.odb
 FLOW_FINAL_GDS     := $(FLOW_RESULTS)/6_final.gds
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS writes some results as side effects of other rules, so it runs
+# serially even under make -j
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(THREADS)
