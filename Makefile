@@ -2,16 +2,17 @@
 # Makefile: build, test and sign-off targets of rxbf_slice
 # ==========================================================================
 
-SHELL   := /bin/bash
-DESIGN  := rxbf_slice
-CONFIG  := signoff/$(DESIGN).toml
-PYTHON  ?= python3
+SHELL       := /bin/bash
+DESIGN      := rxbf_slice
+CONFIG      := signoff/$(DESIGN).toml
+PYTHON      ?= python3
+PYTHON_EXE  ?= /opt/eda/bin/python3
 THREADS     ?= 8
 SIM_THREADS ?= 4
 
 export TMPDIR ?= /tmp
 
-.PHONY: all ci ci-function ci-layout cases model-test bench function mutants early floorplan-check signoff clean
+.PHONY: all ci ci-function ci-layout cases model-test bench function mutants early floorplan-check signoff picture clean
 
 all: ci
 
@@ -71,3 +72,13 @@ signoff: finish
 
 clean:
 	rm -rf build/flow build/signoff
+
+# --------------------------------------------------------------------------
+# Unit map of the placed slice
+# --------------------------------------------------------------------------
+
+picture:
+	mkdir -p build/picture
+	PICTURE_ODB=$(FLOW_RESULTS)/3_place.odb PICTURE_DUMP=build/picture/units.txt \
+		openroad -exit -no_init -threads 1 scripts/layout_picture.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py build/picture/units.txt runs/placed.png
