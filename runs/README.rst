@@ -1,0 +1,32 @@
+.. ==========================================================================
+.. README.rst: table of flow runs
+.. ==========================================================================
+
+===============
+rxbf_slice runs
+===============
+
+Each run that decided something has a record in this folder. The table below
+gives the stage it reached and its figures at the slow corner (setup) and the
+fast corner (hold). Area is the utilization of the L-shaped core with the notch
+excluded. A dash marks a figure that the run did not reach.
+
+.. table:: Runs
+
+   ===== ============================== ============== ========= =========== ========= ========== ===== ================
+   run   change                         stage reached  WNS ns    TNS ns      hold ns   overflow   DRC   area
+   ===== ============================== ============== ========= =========== ========= ========== ===== ================
+   01    trial synthesis, W 12/16/24    synthesis      \-        \-          \-        \-         \-    37,242 cells at W 12
+   02    flat, then hierarchical        synthesis      \-        \-          \-        \-         \-    54,586 cells, 0.785 mm2
+   03    first placement, W 16          clock tree     -0.003    -0.003      +0.012    0          \-    61.8%
+   04    early sign-off of the SDC      placement      \-        \-          \-        \-         \-    \-
+   05    W 12, registered table read    global route   +0.03     0.00        0 viol.   0          \-    56.2% placed
+   ===== ============================== ============== ========= =========== ========= ========== ===== ================
+
+Run 03's WNS is after the clock tree and repair. At the end of placement it
+was -3.467 ns (TNS -375.2 ns), which led to the pass control change of that
+record. Its overflow is the estimate of global routing on the placed design.
+
+``placed.png`` is the unit map of the placed slice at ``W`` = 12 after the
+pass control change, drawn by ``scripts/layout_picture.tcl`` and
+``scripts/layout_picture.py`` (``make picture``).

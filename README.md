@@ -1,0 +1,89 @@
+# rxbf_slice
+
+`rxbf_slice` is the plane-wave delay-and-sum receive beamformer slice of a
+32-channel ultrasound receiver die, built as a hard macro in IHP SG13G2 at
+100 MHz. Each slice high-pass filters two 12-bit ADC channels, keeps each
+channel's echo record in two copies of a two-port 1024 x 32 SRAM, and adds one
+row of eight delayed and apodized pixels per cycle onto a 28-bit partial-sum
+chain that runs west to east through the sixteen slices of a die. It is
+configured over an AHB-Lite slave on a 50 MHz fabric clock.
+
+<img src="runs/placed.png" width="480" alt="Placed slice, coloured by unit">
+
+The picture shows the placed slice (run 05, `W` = 12): the four SRAMs in two
+rows facing the logic band, the filters (red) between the north SRAMs, the
+lanes (blue and green) at their SRAMs, and the notch at the northeast corner.
+
+The slice is **not signed off**. The design has been taken through global
+routing and the first detailed route; the first whole `signoff run` has not
+yet been made, so every layout, timing and deck check below that is marked
+"not run" is open.
+
+## Targets and results
+
+The following table gives each target of the specification against the
+latest measurement, with the run that made it (records in `runs/`).
+
+| target | specification | measured | source |
+|---|---|---|---|
+| compute clock `clk` | 100 MHz at 1.08 V, 125 C | +0.03 ns slack at global route (estimated parasitics) | run 05 |
+| fabric clock `hclk` | 50 MHz | 13.74 ns minimum period at global route | run 05 |
+| image of 128 x 512 pixels | at most 8,400 cycles | 8,383 cycles | bench `test=workload` (`bench_image_cycles`) |
+| partial sum in to out | at most 4 cycles | 3 cycles, every row | bench assertion, all runs |
+| filter loops | one cycle, no exception | +1.62 / +1.49 ns at global route | run 05, `scripts/loop_slack.tcl` |
+| outline | 1.6:1, notch 1/4 x 1/3 at NE | 2,497.92 x 1,561.14 um, notch 624.48 x 521.64 um | `scripts/check_floorplan.tcl` |
+| starting utilization | 52% | 52.0% at synthesis, 56.2% placed | `scripts/check_floorplan.tcl` |
+| size | about 32,000 cells | 37,242 cells (Yosys trial, W = 12); 54,586 in the flow | runs 01 and 02 |
+| static IR drop | 1.5% per rail for the slice | not run | |
+| setup and hold, both modes, both corners, extracted | no violation | not run | |
+| DRC and LVS | clean | not run | |
+
+## Status
+
+Closed: the specification (`doc/specification.rst`), the interface
+(`doc/interface.rst`), the review table (`doc/design_review.rst`), the
+bit-exact reference model and its cases, the full-size RTL at `W` = 12, the
+self-checking bench (eleven runs, all passing), mutants (sign-off bar met),
+line and branch coverage (sign-off bar met), the constraints of both modes,
+and the flow through placement with the floorplan, pins, macros, grid and scan
+chains held by `scripts/check_floorplan.tcl`.
+
+Open, each also in `signoff/pending` where the sign-off command judges it:
+
+- The specification's limits give `rst_n`, `scan_en`, `scan_in` and `scan_out`
+  no port budget in function. The SDC budgets them on purpose (review case S2
+  for `rst_n`), so the `sdc` check stays open on those two items.
+- Five mutant survivors get better tests; the underrun restart path cannot be
+  reached from the ports (review finding R11).
+- Routing, extraction, the whole sign-off run, IR drop, DRC and LVS.
+
+## Tools
+
+The project needs the installed tools of the build machine: the `signoff`
+command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with
+OpenROAD and Yosys (with `read_slang`), Verilator 5, Icarus Verilog, KLayout
+with its Python module (`$PYTHON_EXE`), Python 3, and the IHP SG13G2 kit in
+`$PDK_ROOT`. Nothing else is fetched.
+
+## Use
+
+The test command, which CI runs through `.ci/run`:
+
+    make -j2 ci
+
+It runs the reference model's unit tests, the bench and the mutants through
+`signoff run --only lock,design,bench,mutants`, the flow through global
+placement, `signoff run --early` on the placed database, and the floorplan
+check. Other targets:
+
+| target | what it does |
+|---|---|
+| `make cases` | regenerates `tests/cases/` from the reference model |
+| `make bench` | bench runs on the RTL through the sign-off command |
+| `make mutants` | mutants and coverage |
+| `make place` | flow through global placement and scan stitching |
+| `make finish` | flow to the final database and GDS |
+| `make signoff` | flow to GDS and the whole `signoff run` |
+| `make picture` | unit map of the placed slice into `runs/placed.png` |
+
+Build products go to `build/`, which is not part of the repository.
