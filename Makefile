@@ -67,8 +67,15 @@ ci-layout:
 # Full sign-off and hand-off views
 # --------------------------------------------------------------------------
 
-signoff: finish
-	signoff run $(CONFIG) --out build/signoff/$(DESIGN)
+# Every check runs, and the target fails at the end if any of them failed
+signoff: views
+	status=0; \
+	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN) || status=1; \
+	FLOORPLAN_ODB=$(FLOW_FINAL_ODB) openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl || status=1; \
+	LOOP_DESIGN=$(FLOW_FINAL_ODB) openroad -exit -no_init -threads 1 scripts/loop_slack.tcl || status=1; \
+	bash scripts/scan_shift.sh $(FLOW_RESULTS)/6_final.v || status=1; \
+	bash scripts/reset_xcheck.sh $(FLOW_RESULTS)/6_final.v || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff

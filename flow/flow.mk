@@ -40,3 +40,26 @@ route: cts
 finish: route
 	$(ORFS) finish
 
+
+# ==========================================================================
+# Hand-off views
+# ==========================================================================
+
+VIEW_DIR := $(CURDIR)/build/views
+
+.PHONY: views
+views: finish
+	mkdir -p $(VIEW_DIR)
+	for corner in slow fast typ; do \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) VIEW_ODB=$(FLOW_FINAL_ODB) \
+	        openroad -exit -no_init -threads $(THREADS) scripts/write_views.tcl || exit 1; \
+	done
+	python3 scripts/lef_outline.py $(VIEW_DIR)/rxbf_slice.abstract.lef $(VIEW_DIR)/rxbf_slice.lef $(VIEW_DIR)/notch.txt
+	cp $(FLOW_FINAL_GDS) $(VIEW_DIR)/rxbf_slice.gds
+	cp constraints/rxbf_slice_func.sdc constraints/rxbf_slice_shift.sdc $(VIEW_DIR)/
+
+# IR feed points at the assumed TopMetal2 crossings, committed
+.PHONY: feeds
+feeds: finish
+	FEED_ODB=$(FLOW_FINAL_ODB) FEED_TOML=signoff/rxbf_slice.feeds.toml \
+	    openroad -exit -no_init -threads 1 scripts/feed_points.tcl

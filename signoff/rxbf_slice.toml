@@ -2,7 +2,7 @@
 # rxbf_slice.toml: sign-off configuration of the slice
 # ==========================================================================
 
-include  = "signoff/rxbf_slice.limits.toml"
+include  = ["signoff/rxbf_slice.limits.toml", "signoff/rxbf_slice.feeds.toml"]
 design   = "design.json"
 patience = 4
 
