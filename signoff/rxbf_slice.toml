@@ -45,3 +45,36 @@ name    = "psum_pin_moved"
 build   = "openroad -exit -no_init -threads 1 scripts/fault_moved_pin.tcl"
 command = "openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl"
 says    = "differ in height"
+
+# ==========================================================================
+# Clock-domain crossings
+# ==========================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_slave.req", "u_config_regs.ack", "u_reset_sync.stage2"]
+reason = "request, acknowledge and the compute reset state each cross through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.req_addr", "u_ahb_slave.req_wdata", "u_ahb_slave.req_write"]
+reason = "held stable while the request is high, and used only after the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_regs.ack_rdata", "u_config_regs.ack_error"]
+reason = "held stable while the acknowledge is high, and captured only after the synchronized acknowledge is seen"
+
+# ==========================================================================
+# Structure
+# ==========================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["hrdata[14]", "hrdata[15]", "hrdata[30]", "hrdata[31]"]
+reason = "no register of the map has a field in bits 14, 15, 30 or 31, so these read bits are always zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]", "hwdata[14]", "hwdata[15]", "hwdata[30]", "hwdata[31]"]
+reason = "the slave treats SEQ as NONSEQ and IDLE as BUSY, and no register of the map has a field in write bits 14, 15, 30 or 31"
