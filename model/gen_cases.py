@@ -864,11 +864,53 @@ def passwrite():
 
 
 # --------------------------------------------------------------------------
+# readahead: window slots refilled by both read ports in every order
+# --------------------------------------------------------------------------
+
+def readahead():
+    case = Case("readahead", 11001)
+    rng = case.random
+
+    # Every lane's four columns sit 0, 3, 6 and 9 samples above its base and
+    # step together, so each tap passes through every window slot
+    weights = [60 + 3 * d for d in range(64)]
+    starts = [40 + 3 * (d % 4) for d in range(64)]
+    groups, rows = 4, 400
+    case.configure(coefs=(butterworth_highpass(1.0e6), butterworth_highpass(2.5e6)), elem=(0, 40),
+                   groups=groups, rows=rows, weights=weights, starts=starts)
+
+    for channel in (0, 1):
+        noise = [rng.randint(-900, 900) for _ in range(1024)]
+        case.place_samples(case.capture, channel, 20 + 3 * channel, record(noise))
+
+    # At the read-ahead limit two rows of increment 3 move the base by three
+    # words, and only the second row's move of two words lets port A read.
+    # The 20 rows of increment 2 that follow leave port B alone to wrap round
+    # every window slot, past the slot that port A wrote. Each step of 23
+    # words moves that slot on by a number prime to every slot count from 12
+    # to 18, and the groups start the steps at different points.
+    group_rows = []
+    for lead in (0, 3, 7, 12):
+        increments = [2] * lead
+        while len(increments) < rows:
+            increments += [3, 3] + [2] * 20
+        group_rows.append([[step] * model.DISTANCES for step in increments[:rows]])
+    play_groups(case, group_rows)
+
+    final_status(case, flag(model.DONE, model.RECORD0, model.RECORD1))
+    case.checks += [
+        expect_stat("taps_weighted", lambda v: v == groups * rows * 16, "every tap weighted"),
+        expect_stat("taps_window_weighted", lambda v: v == 0, "every tap inside the window"),
+    ]
+    return case
+
+
+# --------------------------------------------------------------------------
 # Main
 # --------------------------------------------------------------------------
 
 CASES = (workload, lambda: filter_case(0), lambda: filter_case(1), coefswap, straddle, empty, rate3,
-         window, gap, negsteer, passwrite)
+         window, gap, negsteer, passwrite, readahead)
 
 
 def main():
