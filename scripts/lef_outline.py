@@ -25,6 +25,15 @@ overlap = (
     f"      RECT 0.000 {notch_y:.3f} {notch_x:.3f} {height:.3f} ;\n"
 )
 
+# Obstructions that cover the whole bounding box leave the notch free
+full = re.compile(r"^(\s*)RECT\s+0(?:\.0+)?\s+0(?:\.0+)?\s+" + re.escape(size.group(1)) + r"\s+"
+                  + re.escape(size.group(2)) + r"\s*;\s*$", re.MULTILINE)
+text = full.sub(
+    lambda match: f"{match.group(1)}RECT 0.000 0.000 {width:.3f} {notch_y:.3f} ;\n"
+                  f"{match.group(1)}RECT 0.000 {notch_y:.3f} {notch_x:.3f} {height:.3f} ;",
+    text,
+)
+
 # The OVERLAP rectangles join the obstructions of the abstract
 if "  OBS\n" in text:
     text = text.replace("  OBS\n", overlap, 1)

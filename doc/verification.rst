@@ -1,0 +1,103 @@
+.. ==========================================================================
+.. verification.rst: testbench runs, checks and known weaknesses
+.. ==========================================================================
+
+==============================
+rxbf_slice verification
+==============================
+
+1 Reference model and bench
+===========================
+
+The Python reference model (``model/rxbf_model.py``) implements the interface
+document bit for bit, with the window depth as a parameter. Its generator
+(``model/gen_cases.py``) writes the stimulus and the expected partial sums and
+status reads of twelve cases into ``tests/cases/``, and checks that each case
+gives the same files at window depths 12, 16 and 24. The model's own tests run
+with ``python3 model/test_model.py``.
+
+The self-checking testbench (``tb/rxbf_slice_tb.sv``) was written from the
+specification, not from the RTL. It plays the cases and runs its own AHB and
+reset tests. Every run checks that each partial-sum row leaves exactly three
+cycles after it enters, that no extra row appears, and the AHB-Lite response
+protocol. The runs are given in the following table.
+
+.. table:: Bench runs
+
+   ============================== ===========================================================
+   run                            contents
+   ============================== ===========================================================
+   ``+test=workload``             128 x 512 image with the next record captured, prints
+                                  ``FIGURE image_cycles``
+   ``+test=filter0``, ``filter1`` impulse, steps and random samples of one channel, bit exact
+   ``+test=directed``             coefswap, straddle, empty, rate3, readahead
+   ``+test=errors``               window, gap, negsteer, passwrite
+   ``+test=ahb``                  every register, ERROR cases, IDLE and BUSY, back to back
+   ``+test=reset_compute``        rst_n alone in mid-traffic at its minimum length, first
+                                  cycle after the release
+   ``+test=reset_fabric``         hresetn alone in each cycle of a write and a read
+   ``+test=reset_both``           both resets from a random state, seeds 1 to 3
+   ============================== ===========================================================
+
+2 Mutants and coverage
+======================
+
+The sign-off mutants check at ``W`` = 12 caught 28 of 30 mutants over all
+modules and 18 of 20 in control logic, and coverage reached 100% of lines and
+99.6% of branches. The following survivors stay listed, because no test from
+the ports can show them. Each was examined in a separate simulation against the
+correct RTL.
+
+.. table:: Surviving mutants
+
+   ======================================== ================================================
+   mutant                                   reason it survives
+   ======================================== ================================================
+   ``u_ahb_slave.u_compute_sync.meta``      only the first transfer after hresetn changes,
+   never reset                              by one wait cycle (5 against 6), both inside
+                                            the specified range; the stage guards against
+                                            metastability, which simulation cannot show
+   ``underrun_hit`` stuck at 0              UNDERRUN cannot be reached from the ports
+                                            (review finding R11)
+   ``u_config_regs.armed`` stuck at 1       with the minimum rst_n length the request is
+                                            always low at least 37 ns before the compute
+                                            domain leaves reset (1,600 phases swept); it
+                                            becomes reachable only with hclk below 31 MHz
+   ``~refilling`` stuck at 1 in ``behind``  the extra restart fires but leaves the window
+                                            in the same state by the end of the refill
+                                            (2,400 rows compared)
+   ======================================== ================================================
+
+3 Project checks
+================
+
+The checks that the sign-off command does not make are scripts of the
+project. Each was seen to fail on a bad input, as the table states.
+
+.. table:: Project checks
+
+   =============================== ===================================== ===============================
+   script                          checks                                bad input that fails it
+   =============================== ===================================== ===============================
+   ``scripts/check_floorplan.tcl`` outline, notch, SRAM orientation and  one partial-sum pin moved by
+                                   halos, utilization, pin sides and     one pitch
+                                   order, layers, supply pins, chains    (``scripts/fault_moved_pin.tcl``)
+   ``scripts/loop_slack.tcl``      worst setup slack of each filter      a database without the loop
+                                   loop at the slow corner               registers
+   ``scripts/reset_xcheck.sh``     four-state simulation, no unknown     ``--selftest``: one reset
+                                   output after reset (Icarus)           removed from a copy of the RTL
+   ``scripts/scan_shift.sh``       every chain traced and shifted at     ``--selftest``: two scan
+                                   25 MHz                                inputs swapped in a copy
+   =============================== ===================================== ===============================
+
+4 Known weaknesses
+==================
+
+* The RTL run of ``scripts/reset_xcheck.sh`` is optimistic about unknown
+  values (an ``if`` on X takes its else branch), so it missed a removed reset
+  of ``hrdata``. The netlist run is the one that counts.
+* ``scripts/scan_shift.sh`` reads the chains from the netlist itself, since the
+  flow writes no chain report, so a chain that is reordered but still whole
+  passes.
+* No test reaches a row that arrives before group 0 is ready, because the
+  specification lets group 0 be ready at once.
