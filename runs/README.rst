@@ -21,9 +21,12 @@ excluded. A dash marks a figure that the run did not reach.
    03    first placement, W 16          clock tree     -0.003    -0.003      +0.012    0          \-    61.8%
    04    early sign-off of the SDC      placement      \-        \-          \-        \-         \-    \-
    05    W 12, registered table read    global route   +0.03     0.00        0 viol.   0          \-    56.2% placed
+   06    first route, sign-off groups   GDS, sign-off  +0.058    \-          -0.103    0          0     56.6%
    ===== ============================== ============== ========= =========== ========= ========== ===== ================
 
-Run 03's WNS is after the clock tree and repair. At the end of placement it
+Run 06's figures are the sign-off command's, with extracted parasitics, for
+the functional mode (shift setup misses on one path, see its record). Run
+03's WNS is after the clock tree and repair. At the end of placement it
 was -3.467 ns (TNS -375.2 ns), which led to the pass control change of that
 record. Its overflow is the estimate of global routing on the placed design.
 

@@ -135,11 +135,20 @@ foreach net [$block getNets] {
             }
         }
     }
+    # Routed points of the signal wire
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        set box [$wire getBBox]
-        if {$box ne "NULL" && [overlaps $box $notch_x $notch_y $notch_x2 $notch_y2]} {
-            miss "wires of [$net getName] enter the notch"
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        while {[$decoder next] ne "END_DECODE"} {
+            if {[catch {$decoder getPoint} point] || [llength $point] != 2} {
+                continue
+            }
+            lassign $point x y
+            if {$x > $notch_x && $x < $notch_x2 && $y > $notch_y && $y < $notch_y2} {
+                miss "wires of [$net getName] enter the notch"
+                break
+            }
         }
     }
 }

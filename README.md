@@ -11,13 +11,16 @@ configured over an AHB-Lite slave on a 50 MHz fabric clock.
 <img src="runs/placed.png" width="480" alt="Placed slice, coloured by unit">
 
 The picture shows the placed slice (run 05, `W` = 12): the four SRAMs in two
-rows facing the logic band, the filters (red) between the north SRAMs, the
-lanes (blue and green) at their SRAMs, and the notch at the northeast corner.
+rows facing the logic band, the filters (red and pink), the lanes (blue and
+green) at their SRAMs, and the notch at the northeast corner. `runs/routed.png`
+shows the routed slice of run 06.
 
-The slice is **not signed off**. The design has been taken through global
-routing and the first detailed route; the first whole `signoff run` has not
-yet been made, so every layout, timing and deck check below that is marked
-"not run" is open.
+The slice is **not signed off**. It has been routed to GDS once (run 06), and
+the sign-off command has been run on it check group by check group, not yet
+as one whole run from a clean checkout. DRC, LVS, routing, IR drop, power and
+functional setup pass; hold on two scan data pins, one shift-mode path,
+capacitance on 17 pins, fanout on two clock buffers and the four-state reset
+check miss, as `signoff/pending` lists.
 
 ## Targets and results
 
@@ -26,17 +29,19 @@ latest measurement, with the run that made it (records in `runs/`).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| compute clock `clk` | 100 MHz at 1.08 V, 125 C | +0.03 ns slack at global route (estimated parasitics) | run 05 |
-| fabric clock `hclk` | 50 MHz | 13.74 ns minimum period at global route | run 05 |
+| compute clock `clk` | 100 MHz at 1.08 V, 125 C | +0.058 ns setup slack, extracted, 5% derate | run 06, sign-off `slack` |
+| fabric clock `hclk` | 50 MHz | met within the functional setup figure above | run 06, sign-off `slack` |
+| hold, both corners | no violation | -0.103 ns slow, -0.057 ns fast, on scan data pins | run 06, open |
+| scan shift at 25 MHz | no violation | -7.58 ns on one path from `rst_n` | run 06, open |
 | image of 128 x 512 pixels | at most 8,400 cycles | 8,383 cycles | bench `test=workload` (`bench_image_cycles`) |
 | partial sum in to out | at most 4 cycles | 3 cycles, every row | bench assertion, all runs |
-| filter loops | one cycle, no exception | +1.62 / +1.49 ns at global route | run 05, `scripts/loop_slack.tcl` |
-| outline | 1.6:1, notch 1/4 x 1/3 at NE | 2,497.92 x 1,561.14 um, notch 624.48 x 521.64 um | `scripts/check_floorplan.tcl` |
-| starting utilization | 52% | 52.0% at synthesis, 56.2% placed | `scripts/check_floorplan.tcl` |
+| filter loops | one cycle, no exception | +1.86 / +1.40 ns after routing | run 06, `scripts/loop_slack.tcl` |
+| outline | 1.6:1, notch 1/4 x 1/3 at NE | 2,503.68 x 1,564.92 um, notch from (1,877.28, 1,043.28) | run 06 |
+| starting utilization | 52% | 52.0% at synthesis, 56.6% routed | run 06, sign-off `placement` |
 | size | about 32,000 cells | 37,242 cells (Yosys trial, W = 12); 54,586 in the flow | runs 01 and 02 |
-| static IR drop | 1.5% per rail for the slice | not run | |
-| setup and hold, both modes, both corners, extracted | no violation | not run | |
-| DRC and LVS | clean | not run | |
+| static IR drop | 1.5% per rail for the slice | 0.095% (1.1 mV), feeds at assumed TopMetal2 crossings | run 06, sign-off `ir` |
+| power on the workload | none given | 52.6 mW | run 06, sign-off `power` |
+| DRC and LVS | clean | clean (SRAMs as the kit's black boxes) | run 06, sign-off `drc`, `lvs` |
 
 ## Status
 
@@ -53,9 +58,11 @@ Open, each also in `signoff/pending` where the sign-off command judges it:
 - The specification's limits give `rst_n`, `scan_en`, `scan_in` and `scan_out`
   no port budget in function. The SDC budgets them on purpose (review case S2
   for `rst_n`), so the `sdc` check stays open on those two items.
-- Five mutant survivors get better tests; the underrun restart path cannot be
-  reached from the ports (review finding R11).
-- Routing, extraction, the whole sign-off run, IR drop, DRC and LVS.
+- Four mutant survivors cannot be shown from the ports; `doc/verification.rst`
+  gives the reason for each (one is the underrun restart of review finding R11).
+- The misses of run 06 (hold, shift setup, capacitance, fanout, the reset
+  check's unknown `scan_out[1]`), the whole `make signoff` from a clean
+  checkout, and RTL freeze.
 
 ## Tools
 
@@ -83,7 +90,8 @@ check. Other targets:
 | `make mutants` | mutants and coverage |
 | `make place` | flow through global placement and scan stitching |
 | `make finish` | flow to the final database and GDS |
-| `make signoff` | flow to GDS and the whole `signoff run` |
+| `make signoff` | flow to GDS, hand-off views, the whole `signoff run` and the project's checks |
+| `make views` | GDS, LEF with the L outline, Liberty and SPEF per corner, netlist, SDC, chain pin order |
 | `make picture` | unit map of the placed slice into `runs/placed.png` |
 
 Build products go to `build/`, which is not part of the repository.
