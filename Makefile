@@ -12,7 +12,7 @@ SIM_THREADS ?= 4
 
 export TMPDIR ?= /tmp
 
-.PHONY: all ci ci-function ci-layout cases model-test bench function mutants early floorplan-check signoff picture clean
+.PHONY: all ci ci-function ci-layout script-tests cases model-test bench function mutants early floorplan-check signoff picture clean
 
 all: ci
 
@@ -30,7 +30,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIM_THREADS) --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIM_THREADS) --out build/signoff/function
 
 mutants:
 	signoff run $(CONFIG) --only mutants,coverage -j $(SIM_THREADS) --out build/signoff/mutants
@@ -55,8 +55,12 @@ floorplan-check: place
 # them side by side
 ci: ci-function ci-layout
 
-ci-function: model-test
+ci-function: model-test script-tests
 	$(MAKE) function
+
+# The project's own checks on bad inputs that must fail them
+script-tests:
+	bash tests/def_wires/run.sh
 
 ci-layout:
 	$(MAKE) place
@@ -73,8 +77,12 @@ signoff: views
 	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN) || status=1; \
 	FLOORPLAN_ODB=$(FLOW_FINAL_ODB) openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl || status=1; \
 	LOOP_DESIGN=$(FLOW_FINAL_ODB) openroad -exit -no_init -threads 1 scripts/loop_slack.tcl || status=1; \
-	bash scripts/scan_shift.sh $(FLOW_RESULTS)/6_final.v || status=1; \
-	bash scripts/reset_xcheck.sh $(FLOW_RESULTS)/6_final.v || status=1; \
+	bash scripts/scan_shift.sh $(FLOW_FINAL_RESULTS)/6_final.v || status=1; \
+	bash scripts/reset_xcheck.sh $(FLOW_FINAL_RESULTS)/6_final.v || status=1; \
+	for corner in slow fast; do \
+	    CLOCK_CORNER=$$corner CLOCK_ODB=$(FLOW_FINAL_ODB) CLOCK_SPEF=$(FLOW_FINAL_RESULTS)/6_final.spef \
+	        openroad -exit -no_init -threads 1 scripts/clock_report.tcl || status=1; \
+	done; \
 	exit $$status
 
 clean:

@@ -32,6 +32,13 @@ set_timing_derate -late  1.05 -net_delay
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester holds rst_n high (inactive) for the whole shift, since a low
+# rst_n would clear the chains through the bypass. In test mode rst_n drives
+# the compute domain's reset pins directly and also reaches the fabric
+# domain's synchronizer of the compute reset state; neither path switches
+# during shift.
+set_case_analysis 1 [get_ports rst_n]
+
 # ==========================================================================
 # Drivers and loads
 # ==========================================================================

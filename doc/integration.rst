@@ -67,5 +67,9 @@ or improve. The die's own grid is allowed 0.5% up to those points.
 
 Scan chains 0 to 2 are clocked by ``clk`` and chain 3 by ``hclk``. In shift
 mode ``scan_en`` and ``test_mode`` are high and both clocks run at 25 MHz.
-``test_mode`` bypasses the compute reset synchronizer. The chain lengths are
-printed by ``scripts/check_floorplan.tcl`` for each build.
+``test_mode`` bypasses the compute reset synchronizer, so that ``rst_n``
+drives the compute domain's reset pins directly. The tester holds ``rst_n``
+high for the whole shift, since a low ``rst_n`` would clear the chains; the
+shift constraints state this by case analysis. Each chain ends on a flop with
+a reset, so that ``scan_out`` is known after reset in function too. The chain
+lengths are printed by ``scripts/check_floorplan.tcl`` for each build.

@@ -65,6 +65,11 @@ export MAX_ROUTING_LAYER    = Metal5
 # ==========================================================================
 
 export PLACE_DENSITY         = 0.55
+
+# Run 06 met the capacitance limits on the flow's estimate and missed them
+# by up to 28% (384 fF against 300 fF) after routing and extraction
+export CAP_MARGIN            = 30
+export SLEW_MARGIN           = 20
 export GPL_TIMING_DRIVEN    ?= 0
 export POST_GLOBAL_PLACE_TCL = $(RXBF_ROOT)/flow/scan_stitch.tcl
 
@@ -78,7 +83,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(RXBF_ROOT)/flow/post_cts.tcl
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
-export HOLD_SLACK_MARGIN      = 0.03
+# Run 06 repaired hold with a 0.03 ns margin on the flow's parasitics and
+# missed sign-off by up to 0.103 ns after routing and extraction
+export HOLD_SLACK_MARGIN      = 0.15
 
 # ==========================================================================
 # Routing and finish

@@ -9,8 +9,9 @@ FLOW_WORK          := $(CURDIR)/build/flow
 FLOW_RESULTS       := $(FLOW_WORK)/results/ihp-sg13g2/rxbf_slice/base
 FLOW_SYNTH_NETLIST := $(FLOW_RESULTS)/1_synth.v
 FLOW_PLACED_ODB    := $(FLOW_RESULTS)/3_3_place_gp.odb
-FLOW_FINAL_ODB     := $(FLOW_RESULTS)/6_final.odb
-FLOW_FINAL_GDS     := $(FLOW_RESULTS)/6_final.gds
+FLOW_FINAL_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/rxbf_slice/eco
+FLOW_FINAL_ODB     := $(FLOW_FINAL_RESULTS)/6_final.odb
+FLOW_FINAL_GDS     := $(FLOW_FINAL_RESULTS)/6_final.gds
 
 # ORFS writes some results as side effects of other rules, so it runs
 # serially even under make -j
@@ -19,7 +20,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(THREADS)
 
-.PHONY: synth floorplan place cts route finish
+.PHONY: synth floorplan place cts grt route eco finish
 
 synth:
 	$(ORFS) synth
@@ -34,11 +35,34 @@ place: floorplan
 cts: place
 	$(ORFS) cts
 
+# Global route alone, to judge overflow and timing before detailed routing
+grt: cts
+	$(ORFS) $(FLOW_RESULTS)/5_1_grt.odb
+
 route: cts
 	$(ORFS) route
 
-finish: route
-	$(ORFS) finish
+# The routed database is copied to the flow variant 'eco', repaired there
+# on extracted parasitics (flow/eco.tcl) and finished to GDS
+FLOW_ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/rxbf_slice/eco
+ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
+
+eco: route
+	$(MAKE) --no-print-directory $(FLOW_ECO_RESULTS)/5_route.odb
+
+$(FLOW_ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl
+	mkdir -p $(FLOW_ECO_RESULTS)
+	rm -f $@
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_ECO_RESULTS)/5_route_pre_eco.odb
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO_RESULTS)/5_route.sdc
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	@test -f $@ || { echo "eco: flow/eco.tcl wrote no $@"; exit 1; }
+
+finish: eco
+	$(MAKE) --no-print-directory $(FLOW_FINAL_GDS)
+
+$(FLOW_FINAL_GDS): $(FLOW_ECO_RESULTS)/5_route.odb
+	$(ORFS_ECO) do-finish do-gds
 
 
 # ==========================================================================

@@ -185,6 +185,54 @@ foreach clock [lsort -unique $chain_clocks] {
 }
 
 # ==========================================================================
+# Chain ends
+# ==========================================================================
+
+# A chain's last flop drives scan_out in function too, so that output is
+# known after reset only if that flop has a reset. A flop without one has
+# its reset pin on a tie cell. The nearest flop with a reset from the end
+# of the chain, outside a synchronizer pair, is moved to the end.
+proc has_reset {inst} {
+    set iterm [$inst findITerm RESET_B]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return 0
+    }
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "NULL"} {
+        return 0
+    }
+    if {[string match "*dbBTerm" $driver]} {
+        return 1
+    }
+    return [expr {![string match "sg13g2_tie*" [[[$driver getInst] getMaster] getName]]}]
+}
+
+set paired {}
+dict for {first second} $second_stage {
+    lappend paired $first [$second getName]
+}
+dict for {index order} $chains {
+    set last [lindex $order end]
+    if {[has_reset $last] && [$last getName] ni $paired} {
+        continue
+    }
+    set moved -1
+    for {set i [expr {[llength $order] - 1}]} {$i >= 0} {incr i -1} {
+        set inst [lindex $order $i]
+        if {[has_reset $inst] && [$inst getName] ni $paired} {
+            set moved $i
+            break
+        }
+    }
+    if {$moved < 0} {
+        error "chain $index has no flop with a reset outside a synchronizer to end on"
+    }
+    set inst [lindex $order $moved]
+    dict set chains $index [linsert [lreplace $order $moved $moved] end $inst]
+    puts "Scan chain $index ends on [$inst getName], moved from position $moved of [llength $order]"
+}
+
+# ==========================================================================
 # Stitching
 # ==========================================================================
 

@@ -135,21 +135,43 @@ foreach net [$block getNets] {
             }
         }
     }
-    # Routed points of the signal wire
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        set decoder [odb::dbWireDecoder]
-        $decoder begin $wire
-        while {[$decoder next] ne "END_DECODE"} {
-            if {[catch {$decoder getPoint} point] || [llength $point] != 2} {
-                continue
-            }
-            lassign $point x y
-            if {$x > $notch_x && $x < $notch_x2 && $y > $notch_y && $y < $notch_y2} {
-                miss "wires of [$net getName] enter the notch"
-                break
-            }
+}
+
+# Routed signal wires, read from a DEF of the database: decoding every wire
+# through the database's Tcl interface took over 15 minutes on the routed
+# slice. scripts/def_wires.py reports each net that enters the notch or
+# uses a layer outside the signal layers, and fails on a line it cannot read.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    set scratch [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] "check_floorplan_[pid]"]
+    file mkdir $scratch
+    set def [file join $scratch wires.def]
+    write_def $def
+    set status [catch {exec python3 [file join $root scripts/def_wires.py] $def \
+        [um $notch_x] [um $notch_y] [um $notch_x2] [um $notch_y2] [join $signal_layers ,]} report]
+    file delete -force $scratch
+    set read 0
+    set wire_misses 0
+    foreach line [split $report "\n"] {
+        switch -- [lindex $line 0] {
+            NOTCH   { incr wire_misses; if {$wire_misses <= 10} { miss "wires of [lindex $line 1] enter the notch" } }
+            LAYER   { incr wire_misses; if {$wire_misses <= 10} { miss "signal [lindex $line 1] routed on [lindex $line 2]" } }
+            VIA     { incr wire_misses; if {$wire_misses <= 10} { miss "signal [lindex $line 1] uses via [lindex $line 2]" } }
+            WIRES   { set read 1; puts "Routed wires read: [lindex $line 1] nets, [lindex $line 2] shapes" }
+            default { if {[string trim $line] ne ""} { miss "wire reader: $line" } }
         }
+    }
+    if {$wire_misses > 10} {
+        miss "[expr {$wire_misses - 10}] more wire misses"
+    }
+    if {$status || !$read} {
+        miss "routed wires could not be read in full from the DEF"
     }
 }
 
@@ -418,18 +440,9 @@ foreach net [$block getNets] {
                 }
             }
         }
-    } elseif {[$net getWire] ne "NULL"} {
-        set decoder [odb::dbWireDecoder]
-        $decoder begin [$net getWire]
-        while {[set op [$decoder next]] ne "END_DECODE"} {
-            if {[$decoder getLayer] ne "NULL" && [[$decoder getLayer] getType] eq "ROUTING" \
-                && [[$decoder getLayer] getName] ni $signal_layers} {
-                miss "signal [$net getName] routed on [[$decoder getLayer] getName]"
-                break
-            }
-        }
     }
 }
+# The layers of signal wires are read with the notch above
 foreach net {VDD VSS} {
     if {[$block findNet $net] eq "NULL" || ![llength [[$block findNet $net] getBTerms]]} {
         miss "supply $net has no block pin"
