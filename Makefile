@@ -12,7 +12,7 @@ SIM_THREADS ?= 4
 
 export TMPDIR ?= /tmp
 
-.PHONY: all ci ci-function ci-layout script-tests cases model-test bench function mutants early floorplan-check signoff picture clean
+.PHONY: all ci ci-function ci-layout script-tests checks cases model-test bench function mutants early floorplan-check signoff picture clean
 
 all: ci
 
@@ -71,10 +71,23 @@ ci-layout:
 # Full sign-off and hand-off views
 # --------------------------------------------------------------------------
 
-# Every check runs, and the target fails at the end if any of them failed
+# Every check runs, and the target fails at the end if any of them failed.
+# RECORD=--record writes the run's figures to runs/signoff.csv.
+RECORD ?=
+
 signoff: views
+	mkdir -p build/checks
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) --no-print-directory checks > build/checks/checks.log 2>&1 & checks=$$!; \
+	signoff run $(CONFIG) -j $(THREADS) $(RECORD) --out build/signoff/$(DESIGN) || status=1; \
+	wait $$checks || status=1; \
+	cat build/checks/checks.log; \
+	exit $$status
+
+# The project's own checks on the final database and netlist, each run even
+# when another fails
+checks:
+	status=0; \
 	FLOORPLAN_ODB=$(FLOW_FINAL_ODB) openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl || status=1; \
 	LOOP_DESIGN=$(FLOW_FINAL_ODB) openroad -exit -no_init -threads 1 scripts/loop_slack.tcl || status=1; \
 	bash scripts/scan_shift.sh $(FLOW_FINAL_RESULTS)/6_final.v || status=1; \
@@ -83,6 +96,7 @@ signoff: views
 	    CLOCK_CORNER=$$corner CLOCK_ODB=$(FLOW_FINAL_ODB) CLOCK_SPEF=$(FLOW_FINAL_RESULTS)/6_final.spef \
 	        openroad -exit -no_init -threads 1 scripts/clock_report.tcl || status=1; \
 	done; \
+	if [ $$status -ne 0 ]; then echo "checks: at least one project check failed"; fi; \
 	exit $$status
 
 clean:

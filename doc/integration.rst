@@ -33,6 +33,12 @@ Each timing model is written in a session with only its own corner loaded,
 and without the source latency of the clocks, so the die adds its own clock
 insertion delay.
 
+The slice holds no hardened block other than its four SRAMs: its layout is
+flat (the unit hierarchy is kept through synthesis for names and placement
+only), so the flat timing of the sign-off run, on the final database with
+extracted parasitics, is the slice's sign-off timing. The timing models above
+are derived from that database for the die and do not replace it.
+
 2 Chain edge
 ============
 

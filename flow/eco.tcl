@@ -6,9 +6,9 @@
 # the routed and filled database, 5_route_pre_eco.odb, with parasitics
 # extracted from its wires. It repairs the
 # capacitance, slew and fanout misses and the hold misses that extraction
-# shows, with the margins ECO_HOLD_MARGIN and ECO_CAP_MARGIN, re-routes only
-# the nets that the repair touched, fills again and writes 5_route.odb for
-# the flow's final stage. With nothing to repair the database is written
+# shows, with the margins ECO_HOLD_MARGIN and ECO_CAP_MARGIN, routes the
+# slice again in detail from its guides, fills again and writes 5_route.odb
+# for the flow's final stage. With nothing to repair the database is written
 # unchanged.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -16,7 +16,7 @@ load_design 5_route_pre_eco.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.08}]
 set cap_margin  [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 10}]
 
 # Parasitics extracted from the routed wires, as the final report does
@@ -100,26 +100,49 @@ foreach net [$block getNets] {
         dict set touched $name 1
     }
 }
+puts "ECO: [dict size $touched] nets touched by the repair"
+
+# The detailed router cannot take the routed slice back as it stands: on
+# IHP SG13G2 it reads some of its own wires at SRAM and block pins as
+# non-orthogonal (DRT-1010), and with the touched nets alone removed it
+# counted over 500,000 shorts and minimum-area faults on the kept wires and
+# did not converge. So when the repair touched any net, every signal wire is
+# removed and the slice is routed again from its guides, which the touched
+# nets get anew from the incremental global route.
 set destroyed 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
+if {[dict size $touched] > 0} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
     }
 }
-puts "ECO: [dict size $touched] nets touched, $destroyed routed wires removed"
+puts "ECO: $destroyed routed wires removed"
 
 global_route -end_incremental
 global_connect
 
 if {[dict size $touched] > 0} {
+    # The same router settings as the flow's detailed route
     set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1]
-    if {[info exists ::env(OR_SEED)]} {
-        lappend route_args -or_seed $::env(OR_SEED)
-    }
+    append_env_var route_args dbProcessNode -db_process_node 1
+    append_env_var route_args OR_SEED -or_seed 1
+    append_env_var route_args OR_K -or_k 1
+    append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+    append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+    append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
     detailed_route {*}$route_args
-    if {[repair_antennas]} {
+
+    # Diodes and a new route until no antenna violation is left, as the
+    # flow's detailed route does (one round left two nets in run 07)
+    for {set round 0} {$round < 4} {incr round} {
+        if {![check_antennas]} {
+            break
+        }
+        repair_antennas
         detailed_route {*}$route_args
     }
     check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
