@@ -118,3 +118,13 @@ set_input_delay  {*}$hclk_outside -min 0.0  [get_ports scan_in[3]]
 set_input_delay  {*}$hclk_outside -max 10.0 [get_ports scan_in[3]]
 set_output_delay {*}$hclk_outside -min 0.0  [get_ports scan_out[3]]
 set_output_delay {*}$hclk_outside -max 10.0 [get_ports scan_out[3]]
+
+# In function scan_en is held low, like test_mode above. The sign-off run
+# (which names its mode in SIGNOFF_MODE) states this by case analysis, so
+# that it times the functional paths and not the static scan_en tree. The
+# flow reads the same file without SIGNOFF_MODE and leaves scan_en free,
+# so that it repairs the shift paths between scan flops with function; the
+# shift constraints time those paths at 25 MHz in sign-off.
+if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}

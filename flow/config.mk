@@ -58,6 +58,10 @@ export MACRO_PLACEMENT_TCL  = $(RXBF_ROOT)/flow/macros.tcl
 export MACRO_PLACE_HALO     = 20 20
 export PDN_TCL              = $(RXBF_ROOT)/flow/pdn.tcl
 export MIN_ROUTING_LAYER    = Metal2
+
+# The flow's wire estimates take the sign-off run's capacitance factors by
+# corner (1.12 slow, 0.88 fast) on the platform's nominal values
+export LAYER_PARASITICS_FILE = $(RXBF_ROOT)/flow/parasitics.tcl
 export MAX_ROUTING_LAYER    = Metal5
 
 # ==========================================================================

@@ -5,8 +5,9 @@
 # Runs in the flow's environment (make run, FLOW_VARIANT=eco) on a copy of
 # the routed and filled database, 5_route_pre_eco.odb, with parasitics
 # extracted from its wires. It repairs the
-# capacitance, slew and fanout misses and the hold misses that extraction
-# shows, with the margins ECO_HOLD_MARGIN and ECO_CAP_MARGIN, routes the
+# capacitance, slew and fanout misses, the setup misses (by sizing) and the
+# hold misses that extraction shows, with the margins ECO_SETUP_MARGIN,
+# ECO_HOLD_MARGIN and ECO_CAP_MARGIN, routes the
 # slice again in detail from its guides, fills again and writes 5_route.odb
 # for the flow's final stage. With nothing to repair the database is written
 # unchanged.
@@ -17,15 +18,32 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.08}]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.15}]
 set cap_margin  [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 10}]
 
-# Parasitics extracted from the routed wires, as the final report does
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Parasitics extracted from the routed wires with the platform's one rule
+# set, which is nominal. The sign-off run takes its capacitance times 1.12
+# for the slow corner and times 0.88 for the fast one; so does the ECO, one
+# SPEF a corner. With nominal parasitics for both corners, run 07 saw
+# +0.03 ns of setup where sign-off saw -0.46 ns.
+proc rxbf_extract {tag} {
+    foreach {corner factor} {slow 1.12 fast 0.88} {
+        extract_parasitics -ext_model_file $::env(RCX_RULES)
+        adjust_rc -cc_factor $factor -gndc_factor $factor
+        write_spef $::env(RESULTS_DIR)/${tag}_$corner.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(RESULTS_DIR)/${tag}_$corner.spef
+    }
+}
+rxbf_extract eco_before
 
 proc eco_report {title} {
     puts "\n== $title"
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
+    report_checks -path_delay max -group_path_count 2 -format end -digits 3
+    report_checks -path_delay min -group_path_count 2 -format end -digits 3
     report_check_types -max_capacitance -max_slew -max_fanout -violators -digits 3
 }
 
@@ -68,7 +86,12 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# Nets that the repair creates have no extracted parasitics (EST-0027), so
+# setup is repaired by sizing and pin swaps only, with a margin, and
+# buffers are left to the electrical and hold repairs, whose new nets are
+# short
 repair_design -cap_margin $cap_margin -slew_margin 10 -verbose
+repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 detailed_placement
 check_placement
@@ -155,8 +178,8 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-# Timing on the new wires, extracted as the final report does
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Timing on the new wires, extracted and scaled as before the repair
+rxbf_extract eco_after
 eco_report "after the ECO, extracted"
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

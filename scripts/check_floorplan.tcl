@@ -312,7 +312,19 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "Utilization: cells %.0f um2, macros %.0f um2, L core %.0f um2, %.1f%%" \
     [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] [expr {$core_area / $dbu / $dbu}] $utilization]
-if {$utilization < 51.0 || $utilization > 60.0} {
+# The window holds the starting utilization, on a database up to the end of
+# placement. On a routed database the clock tree, hold and electrical repair
+# have added cells, and the figure is reported only.
+set has_wires 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set has_wires 1
+        break
+    }
+}
+if {$has_wires} {
+    puts [format "Utilization after routing: %.1f%% (the starting window of 51%% to 60%% applies to the placed database)" $utilization]
+} elseif {$utilization < 51.0 || $utilization > 60.0} {
     miss [format "utilization %.1f%% lies outside 51%% to 60%%" $utilization]
 }
 
