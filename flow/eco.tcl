@@ -178,8 +178,16 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+# extract_parasitics drops the router's minimum-area patches from the wires
+# it reads (run 07's sign-off found 9,697 minimum-area faults), so the
+# database is written before the wires are extracted again. With nothing
+# touched the routed database is taken as it came.
+if {[dict size $touched] > 0} {
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+} else {
+    file copy -force $::env(RESULTS_DIR)/5_route_pre_eco.odb $::env(RESULTS_DIR)/5_route.odb
+}
+
 # Timing on the new wires, extracted and scaled as before the repair
 rxbf_extract eco_after
-eco_report "after the ECO, extracted"
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+eco_report "after the ECO, extracted (report only; the database is written)"
