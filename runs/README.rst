@@ -22,6 +22,7 @@ excluded. A dash marks a figure that the run did not reach.
    04    early sign-off of the SDC      placement      \-        \-          \-        \-         \-    \-
    05    W 12, registered table read    global route   +0.03     0.00        0 viol.   0          \-    56.2% placed
    06    first route, sign-off groups   GDS, sign-off  +0.058    \-          -0.103    0          0     56.6%
+   07    margins, clock split, ECO      GDS, sign-off  -0.464    -2.027      pass      0          9,697 63.4% routed
    ===== ============================== ============== ========= =========== ========= ========== ===== ================
 
 Run 06's figures are the sign-off command's, with extracted parasitics, for
