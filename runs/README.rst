@@ -22,15 +22,18 @@ excluded. A dash marks a figure that the run did not reach.
    04    early sign-off of the SDC      placement      \-        \-          \-        \-         \-    \-
    05    W 12, registered table read    global route   +0.03     0.00        0 viol.   0          \-    56.2% placed
    06    first route, sign-off groups   GDS, sign-off  +0.058    \-          -0.103    0          0     56.6%
-   07    margins, clock split, ECO      GDS, sign-off  -0.464    -2.027      pass      0          9,697 63.4% routed
+   07    margins, clock split, ECO      GDS, sign-off  -0.464    -2.027      +0.084    0          9,697 63.4% routed
+   08    scaled estimates, clean run    GDS, sign-off  +0.213    0.00        +0.090    0          0     63.4% routed
    ===== ============================== ============== ========= =========== ========= ========== ===== ================
 
-Run 06's figures are the sign-off command's, with extracted parasitics, for
-the functional mode (shift setup misses on one path, see its record). Run
+Runs 06 to 08 give the sign-off command's figures, with extracted
+parasitics, for the functional mode; their DRC column is the sign-off run's
+count of routing faults (run 07: minimum-area faults, see its record). Run 08
+is the whole ``make signoff`` from a clean checkout, recorded in
+``signoff.csv``. Run 06's figures are for the functional mode (shift setup misses on one path, see its record). Run
 03's WNS is after the clock tree and repair. At the end of placement it
 was -3.467 ns (TNS -375.2 ns), which led to the pass control change of that
 record. Its overflow is the estimate of global routing on the placed design.
 
-``placed.png`` is the unit map of the placed slice at ``W`` = 12 after the
-pass control change, drawn by ``scripts/layout_picture.tcl`` and
+``placed.png`` is the unit map of the placed slice of run 08, drawn by ``scripts/layout_picture.tcl`` and
 ``scripts/layout_picture.py`` (``make picture``).
