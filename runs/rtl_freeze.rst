@@ -14,7 +14,8 @@ stage and the wire estimates), in the constraints (``rst_n`` in shift,
 ``scan_en`` in functional sign-off) and in the project's checks.
 
 State of the frozen RTL, from ``make function`` (``signoff run --only
-lock,design,bench,mutants,coverage``) in this session:
+lock,design,bench,mutants,coverage``), with the same results in the whole
+sign-off run of run 08:
 
 .. table:: Function checks at the freeze
 
