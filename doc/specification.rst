@@ -372,6 +372,35 @@ the height. The notch holds the ADC bank's reference buffer, and nothing of the
 slice (cells, wires or grid) enters it. Utilization is the area of the standard
 cells and macros over the core area with the notch excluded, and starts at 52%.
 
+The outline is fixed at RTL freeze. It was derived once from the frozen
+netlist, whose standard cells take 787,566 um2 (ABC's buffers removed, before
+scan replacement) and whose four SRAMs take 1,056,669 um2, so that the L core
+must hold at least 3,546,606 um2 at 52%. The core keeps a margin of 10 sites
+(4.80 um) east and west and one row (3.78 um) north and south, and the die
+width follows from the aspect ratio on the 0.48 um site grid. Rows were added
+until the L core held the area, which 412 rows do. The notch corner is rounded
+outwards to the site and row grid. The flow reads the following figures and no
+longer derives them.
+
+.. table:: Fixed outline
+
+   ============================== ===========================================
+   figure                         value
+   ============================== ===========================================
+   die                            2,503.68 x 1,564.92 um (5,216 sites wide)
+   die area                       3,918,059 um2
+   core                           (4.80, 3.78) to (2,498.88, 1,561.14) um,
+                                  412 rows
+   notch                          (1,877.28, 1,043.28) um to the die corner
+   L core area                    3,562,279 um2
+   starting utilization           51.8%
+   ============================== ===========================================
+
+The flow measures the synthesized area on every run and stops when the
+starting utilization on this outline lies more than 1.0 point from 52%. The
+floorplan check reports the same figure for the frozen netlist against the
+core of the database, and fails outside the same tolerance.
+
 8.2 Macros and regions
 ----------------------
 

@@ -12,14 +12,27 @@ proc find_site {name} {
     error "site $name not found"
 }
 
-# Lower left corner of the notch in microns. It is rounded outwards to the
-# site and row grid, so that it always covers a quarter of the width and a
-# third of the height.
-proc notch_corner {die_width die_height core_y site_width row_height} {
-    set x    [expr {floor(0.75 * $die_width / $site_width) * $site_width}]
-    set rows [expr {int(floor((2.0 * $die_height / 3.0 - $core_y) / $row_height))}]
-    set y    [expr {$core_y + $rows * $row_height}]
-    return [list $x $y]
+# ==========================================================================
+# Outline fixed at RTL freeze
+# ==========================================================================
+
+# Die, core and notch in microns (specification, section 8.1). They were
+# derived once from the frozen netlist, whose standard cells and SRAMs take
+# the area below, at a starting utilization of 52%.
+set ::rxbf_die        {0.00 0.00 2503.68 1564.92}
+set ::rxbf_core       {4.80 3.78 2498.88 1561.14}
+set ::rxbf_notch      {1877.28 1043.28}
+set ::rxbf_cell_area  787566
+set ::rxbf_macro_area 1056669
+
+# Starting utilization and the distance from it that fails a run
+set ::rxbf_utilization           52.0
+set ::rxbf_utilization_tolerance 1.0
+
+# Core area in um2 of the L: the core rectangle less the notch
+proc l_core_area {core notch_x notch_y} {
+    lassign $core x1 y1 x2 y2
+    return [expr {($x2 - $x1) * ($y2 - $y1) - max(0.0, $x2 - $notch_x) * max(0.0, $y2 - $notch_y)}]
 }
 
 # Notch of the loaded block as {x1 y1 x2 y2} in database units
@@ -27,12 +40,7 @@ proc slice_notch {} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set die   [$block getDieArea]
-    set core  [$block getCoreArea]
-    set site  [find_site $::env(PLACE_SITE)]
-    lassign [notch_corner \
-        [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] \
-        [expr {double([$core yMin]) / $dbu}] \
-        [expr {double([$site getWidth]) / $dbu}] [expr {double([$site getHeight]) / $dbu}]] x y
+    lassign $::rxbf_notch x y
     return [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] [$die xMax] [$die yMax]]
 }
 

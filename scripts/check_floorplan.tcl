@@ -298,8 +298,26 @@ foreach {key orient edge side} {
 # Utilization
 # ==========================================================================
 
-# 52% at synthesis; scan flops, port buffers and repair add up to 8 points
-# by the end of placement
+# The starting utilization counts the frozen netlist's cells, before scan
+# flops, port buffers and repair, over the L core of this database
+source [file join $root flow/geometry.tcl]
+foreach {name box} [list die $die core $core] {
+    set fixed [lmap value [set ::rxbf_$name] {expr {round($value * $dbu)}}]
+    if {$fixed ne [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        miss "$name [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] differs from the fixed outline ([set ::rxbf_$name])"
+    }
+}
+set l_core [l_core_area [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]] \
+    {*}$::rxbf_notch]
+set starting [expr {100.0 * ($::rxbf_cell_area + $macro_area / $dbu / $dbu) / $l_core}]
+puts [format "Starting utilization: cells %d um2 (frozen netlist), macros %.0f um2, L core %.0f um2, %.1f%%" \
+    $::rxbf_cell_area [expr {$macro_area / $dbu / $dbu}] $l_core $starting]
+if {abs($starting - $::rxbf_utilization) > $::rxbf_utilization_tolerance} {
+    miss [format "starting utilization %.1f%% lies more than %.1f points from %.1f%%" \
+        $starting $::rxbf_utilization_tolerance $::rxbf_utilization]
+}
+
+# Scan flops, port buffers, the clock tree and repair add to it
 set notch_in_core [expr {double(max(0, [$core xMax] - $notch_x)) * max(0, [$core yMax] - $notch_y)}]
 set core_area     [expr {double([$core dx]) * [$core dy] - $notch_in_core}]
 set cell_area     0.0
@@ -310,23 +328,8 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-puts [format "Utilization: cells %.0f um2, macros %.0f um2, L core %.0f um2, %.1f%%" \
+puts [format "Utilization of this database: cells %.0f um2, macros %.0f um2, L core %.0f um2, %.1f%%" \
     [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] [expr {$core_area / $dbu / $dbu}] $utilization]
-# The window holds the starting utilization, on a database up to the end of
-# placement. On a routed database the clock tree, hold and electrical repair
-# have added cells, and the figure is reported only.
-set has_wires 0
-foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} {
-        set has_wires 1
-        break
-    }
-}
-if {$has_wires} {
-    puts [format "Utilization after routing: %.1f%% (the starting window of 51%% to 60%% applies to the placed database)" $utilization]
-} elseif {$utilization < 51.0 || $utilization > 60.0} {
-    miss [format "utilization %.1f%% lies outside 51%% to 60%%" $utilization]
-}
 
 # ==========================================================================
 # Pins

@@ -46,6 +46,12 @@ build   = "openroad -exit -no_init -threads 1 scripts/fault_moved_pin.tcl"
 command = "openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl"
 says    = "differ in height"
 
+[[fault]]
+name    = "outline_grown"
+build   = "openroad -exit -no_init -threads 1 scripts/fault_outline.tcl"
+command = "openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl"
+says    = "starting utilization"
+
 # ==========================================================================
 # Clock-domain crossings
 # ==========================================================================
