@@ -27,9 +27,9 @@ set_timing_derate -late  1.05 -net_delay
 # Test pins
 # ==========================================================================
 
-# Shift: every flop takes its scan input, every clock gate is open and the
-# reset synchronizer is bypassed, so rst_n reaches the flops directly
-set_case_analysis 1 [get_ports scan_en]
+# Test mode bypasses the reset synchronizer, so rst_n reaches the flops
+# directly. scan_en is left free, so that shift (scan_en high), capture at
+# the tester's rate (scan_en low) and the scan_en tree itself are all timed.
 set_case_analysis 1 [get_ports test_mode]
 
 # The tester holds rst_n high (inactive) for the whole shift, since a low
@@ -79,15 +79,16 @@ set_output_delay {*}$hclk_outside -min 0.0  $hclk_outputs
 set_output_delay {*}$hclk_outside -max 10.0 $hclk_outputs
 
 # ==========================================================================
-# Crossings between clk and hclk
+# Clocks from one tester timebase
 # ==========================================================================
 
-# The tester runs both clocks from its own sources, so clk and hclk stay
-# unrelated in shift. No chain crosses between them, and the functional
-# handshake paths keep the same bound as in function.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-
-# No hold relation between the unrelated clocks
+# The tester drives clk and hclk in phase from one 25 MHz timebase, so
+# paths between them, scan_en to the flops of both clocks among them, are
+# timed as synchronous paths of one shift period.
+#
+# Hold is not timed between the two trees. No chain crosses between the
+# clocks, and a capture cycle pulses one clock at a time, because the hclk
+# tree is about 1 ns shorter than the clk tree and hclk to clk captures would
+# miss hold.
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

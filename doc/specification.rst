@@ -355,10 +355,19 @@ The minimum reset lengths follow from what each reset must clear.
 
 Every flip-flop is a scan flop (``sg13g2_sdfrbp_1``). Chains 0 to 2 are on
 ``clk`` and chain 3 on ``hclk``, and no chain ends on a synchronizer's first
-stage. In ``shift`` mode ``scan_en`` and ``test_mode`` are high and both clocks
-run at 25 MHz. The clock gates pass the clock while ``scan_en`` is high.
+stage. In test ``test_mode`` is high and both clocks run at 25 MHz, in phase
+from the tester's one timebase. ``scan_en`` is high while the chains shift and
+low for a capture cycle, and the clock gates pass the clock while it is high.
 ``test_mode`` bypasses the compute reset synchronizer, so the reset is
-controlled from its pin during test.
+controlled from its pin during test, and ``rst_n`` stays high.
+
+The ``shift`` mode of sign-off leaves ``scan_en`` free, so that it times shift,
+capture at 25 MHz and the ``scan_en`` tree into the flops and clock gates of
+both clocks. Paths between ``clk`` and ``hclk`` are timed as synchronous paths
+of one 40 ns period, with no hold check between the two trees. A capture
+cycle must therefore pulse one clock at a time, because a capture from
+``hclk`` flops into ``clk`` flops misses hold by about 0.7 ns at the fast
+corner (run 08).
 
 8 Floorplan
 ===========

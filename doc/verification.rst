@@ -114,11 +114,11 @@ the rising-edge arrivals at every register, clock gate and SRAM clock pin.
   passes.
 * No test reaches a row that arrives before group 0 is ready, because the
   specification lets group 0 be ready at once.
-* The sign-off modes hold ``scan_en`` constant (low in function, high in
-  shift), so no sign-off check times a change of ``scan_en`` between shift
-  and capture. Its tree reached the clock-gate test enables in about 7 ns at
-  the slow corner in run 07, against the 40 ns shift period, but no check
-  holds it there.
+* Hold between ``clk`` and ``hclk`` is not timed in the ``shift`` mode, which
+  otherwise times shift, capture and the ``scan_en`` tree with ``scan_en``
+  free. A capture that pulses both clocks at once would miss hold from
+  ``hclk`` into ``clk`` flops by about 0.7 ns at the fast corner (run 08), so
+  the test program must capture one clock at a time.
 * The ECO stage repairs on extracted parasitics, but the nets that it creates
   have none (OpenROAD's EST-0027), so its new buffers are sized on pin loads
   alone; the sign-off run after it is the figure that counts.
