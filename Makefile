@@ -89,11 +89,11 @@ signoff: views
 checks:
 	status=0; \
 	FLOORPLAN_ODB=$(FLOW_FINAL_ODB) openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl || status=1; \
-	LOOP_DESIGN=$(FLOW_FINAL_ODB) openroad -exit -no_init -threads 1 scripts/loop_slack.tcl || status=1; \
+	LOOP_DESIGN=$(FLOW_FINAL_ODB) LOOP_SPEF=$(FLOW_FINAL_RESULTS)/6_final_slow.spef openroad -exit -no_init -threads 1 scripts/loop_slack.tcl || status=1; \
 	bash scripts/scan_shift.sh $(FLOW_FINAL_RESULTS)/6_final.v || status=1; \
 	bash scripts/reset_xcheck.sh $(FLOW_FINAL_RESULTS)/6_final.v || status=1; \
 	for corner in slow fast; do \
-	    CLOCK_CORNER=$$corner CLOCK_ODB=$(FLOW_FINAL_ODB) CLOCK_SPEF=$(FLOW_FINAL_RESULTS)/6_final.spef \
+	    CLOCK_CORNER=$$corner CLOCK_ODB=$(FLOW_FINAL_ODB) CLOCK_SPEF=$(FLOW_FINAL_RESULTS)/6_final_$$corner.spef \
 	        openroad -exit -no_init -threads 1 scripts/clock_report.tcl || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "checks: at least one project check failed"; fi; \

@@ -95,5 +95,8 @@ export HOLD_SLACK_MARGIN      = 0.15
 # Routing and finish
 # ==========================================================================
 
-export PRE_GLOBAL_ROUTE_TCL = $(RXBF_ROOT)/flow/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(RXBF_ROOT)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(RXBF_ROOT)/flow/post_global_route.tcl
+export PRE_FINAL_REPORT_TCL  = $(RXBF_ROOT)/flow/final_vias.tcl
+export POST_FINAL_REPORT_TCL = $(RXBF_ROOT)/flow/final_report.tcl
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -22,21 +22,10 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 set cap_margin  [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 10}]
 
 # Parasitics extracted from the routed wires with the platform's one rule
-# set, which is nominal. The sign-off run takes its capacitance times 1.12
-# for the slow corner and times 0.88 for the fast one; so does the ECO, one
-# SPEF a corner. With nominal parasitics for both corners, run 07 saw
-# +0.03 ns of setup where sign-off saw -0.46 ns.
-proc rxbf_extract {tag} {
-    foreach {corner factor} {slow 1.12 fast 0.88} {
-        extract_parasitics -ext_model_file $::env(RCX_RULES)
-        adjust_rc -cc_factor $factor -gndc_factor $factor
-        write_spef $::env(RESULTS_DIR)/${tag}_$corner.spef
-    }
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::env(RESULTS_DIR)/${tag}_$corner.spef
-    }
-}
-rxbf_extract eco_before
+# set, which is nominal, scaled per corner as sign-off scales them
+source [file join [file dirname [info script]] extract.tcl]
+rxbf_extract $::env(RESULTS_DIR)/eco_before
+rxbf_stage_slack route extracted
 
 proc eco_report {title} {
     puts "\n== $title"
@@ -189,5 +178,6 @@ if {[dict size $touched] > 0} {
 }
 
 # Timing on the new wires, extracted and scaled as before the repair
-rxbf_extract eco_after
+rxbf_extract $::env(RESULTS_DIR)/eco_after
 eco_report "after the ECO, extracted (report only; the database is written)"
+rxbf_stage_slack eco extracted

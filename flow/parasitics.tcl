@@ -29,8 +29,12 @@ proc rxbf_scaled_rc {command factor corner args} {
     $command {*}$scaled -corner $corner
 }
 
-# set_layer_rc fails on a corner that the flow has not defined
-foreach {corner factor} {slow 1.12 fast 0.88} {
+# set_layer_rc fails on a corner that the session has not defined, so a
+# one-corner session names its own list
+if {![info exists ::rxbf_rc_corners]} {
+    set ::rxbf_rc_corners {slow 1.12 fast 0.88}
+}
+foreach {corner factor} $::rxbf_rc_corners {
     interp alias {} rxbf_layer_rc {} rxbf_scaled_rc set_layer_rc $factor $corner
     interp alias {} rxbf_wire_rc  {} rxbf_scaled_rc set_wire_rc  $factor $corner
     set count 0

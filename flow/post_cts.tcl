@@ -131,3 +131,6 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
+
+source [file join [file dirname [info script]] extract.tcl]
+rxbf_stage_slack cts placement

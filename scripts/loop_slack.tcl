@@ -22,6 +22,7 @@ if {![file exists $design]} {
 # Design at the slow corner
 # ==========================================================================
 
+define_corners slow
 read_liberty $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $srams/lib/${sram}_slow_1p08V_125C.lib
 
@@ -49,12 +50,27 @@ if {[ord::get_db_block] ne "NULL"} {
 }
 read_sdc [file join $root constraints/rxbf_slice_func.sdc]
 
-set parasitics [file rootname $design].spef
+# Routed: the slow corner's extraction, at sign-off's capacitance factor.
+# Placed: the flow's estimate at the same factor.
+if {[info exists ::env(LOOP_SPEF)]} {
+    set parasitics $::env(LOOP_SPEF)
+} else {
+    set parasitics [file rootname $design]_slow.spef
+}
 if {[file exists $parasitics]} {
     read_spef $parasitics
+    puts "LOOP parasitics $parasitics"
+} elseif {[info exists ::env(LOOP_SPEF)]} {
+    puts "LOOP FAIL: no parasitics $parasitics"
+    exit 1
 } elseif {$placed} {
-    source $kit/setRC.tcl
+    if {![info exists ::env(PLATFORM_DIR)]} {
+        set ::env(PLATFORM_DIR) $kit
+    }
+    set ::rxbf_rc_corners {slow 1.12}
+    source [file join $root flow/parasitics.tcl]
     estimate_parasitics -placement
+    puts "LOOP parasitics placement estimate"
 }
 
 # ==========================================================================

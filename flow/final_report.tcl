@@ -1,0 +1,14 @@
+# ==========================================================================
+# final_report.tcl: final timing at each corner's capacitance
+# ==========================================================================
+
+# The stock report reads its one nominal extraction for both corners, which
+# left run 08's final setup 0.42 ns above sign-off's
+source [file join [file dirname [info script]] extract.tcl]
+rxbf_read_corner_spefs $::env(RESULTS_DIR)/6_final
+rxbf_stage_slack final extracted
+
+set report [file join $::env(REPORTS_DIR) 6_final_corners.rpt]
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 3 > $report
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end -digits 3 >> $report
+report_check_types -max_capacitance -max_slew -max_fanout -violators -digits 3 >> $report
