@@ -13,18 +13,18 @@ excluded. A dash marks a figure that the run did not reach.
 
 .. table:: Runs
 
-   ===== ============================== ============== ========= =========== ========= ========== ===== ================
-   run   change                         stage reached  WNS ns    TNS ns      hold ns   overflow   DRC   area
-   ===== ============================== ============== ========= =========== ========= ========== ===== ================
-   01    trial synthesis, W 12/16/24    synthesis      \-        \-          \-        \-         \-    37,242 cells at W 12
-   02    flat, then hierarchical        synthesis      \-        \-          \-        \-         \-    54,586 cells, 0.785 mm2
-   03    first placement, W 16          clock tree     -0.003    -0.003      +0.012    0          \-    61.8%
-   04    early sign-off of the SDC      placement      \-        \-          \-        \-         \-    \-
-   05    W 12, registered table read    global route   +0.03     0.00        0 viol.   0          \-    56.2% placed
-   06    first route, sign-off groups   GDS, sign-off  +0.058    \-          -0.103    0          0     56.6%
-   07    margins, clock split, ECO      GDS, sign-off  -0.464    -2.027      +0.084    0          9,697 63.4% routed
-   08    scaled estimates, clean run    GDS, sign-off  +0.213    0.00        +0.090    0          0     63.4% routed
-   ===== ============================== ============== ========= =========== ========= ========== ===== ================
+   === ============================ ============= ====== ====== ======= ======== ===== ======================= ========= =========
+   run change                       stage reached WNS ns TNS ns hold ns overflow DRC   area                    loop 0 ns loop 1 ns
+   === ============================ ============= ====== ====== ======= ======== ===== ======================= ========= =========
+   01  trial synthesis, W 12/16/24  synthesis     \-     \-     \-      \-       \-    37,242 cells at W 12    \-        \-
+   02  flat, then hierarchical      synthesis     \-     \-     \-      \-       \-    54,586 cells, 0.785 mm2 \-        \-
+   03  first placement, W 16        clock tree    -0.003 -0.003 +0.012  0        \-    61.8%                   +1.39     +0.49
+   04  early sign-off of the SDC    placement     \-     \-     \-      \-       \-    \-                      n/m       n/m
+   05  W 12, registered table read  global route  +0.03  0.00   0 viol. 0        \-    56.2% placed            +1.62     +1.49
+   06  first route, sign-off groups GDS, sign-off +0.058 \-     -0.103  0        0     56.6%                   +1.86     +1.40
+   07  margins, clock split, ECO    GDS, sign-off -0.464 -2.027 +0.084  0        9,697 63.4% routed            +1.883    +1.407
+   08  scaled estimates, clean run  GDS, sign-off +0.213 0.00   +0.090  0        0     63.4% routed            +1.669    +1.610
+   === ============================ ============= ====== ====== ======= ======== ===== ======================= ========= =========
 
 Runs 06 to 08 give the sign-off command's figures, with extracted
 parasitics, for the functional mode; their DRC column is the sign-off run's
@@ -34,6 +34,15 @@ is the whole ``make signoff`` from a clean checkout, recorded in
 03's WNS is after the clock tree and repair. At the end of placement it
 was -3.467 ns (TNS -375.2 ns), which led to the pass control change of that
 record. Its overflow is the estimate of global routing on the placed design.
+
+The two loop columns give the worst setup slack of each filter pole loop
+(``u_hpf0``, ``u_hpf1``) at the slow corner from ``scripts/loop_slack.tcl``, on
+the last database of the run: after the tree and repair in run 03, at global
+route in run 05, and on the final database from run 06 on. Runs 03 to 07 read
+the flow's estimates or its nominal extraction. Run 08's figures are on its
+extraction at sign-off's capacitance factor (x1.12); on the nominal extraction
+the script read +1.871 and +1.829 ns. Run 04 kept no database, so its loops
+were not measured (n/m).
 
 ``placed.png`` is the unit map of the placed slice of run 08, drawn by ``scripts/layout_picture.tcl`` and
 ``scripts/layout_picture.py`` (``make picture``).
