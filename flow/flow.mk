@@ -69,18 +69,48 @@ $(FLOW_FINAL_GDS): $(FLOW_ECO_RESULTS)/5_route.odb
 # Hand-off views
 # ==========================================================================
 
-VIEW_DIR := $(CURDIR)/build/views
+VIEW_DIR     := $(CURDIR)/build/views
+VIEW_MODELS  := func_slow func_fast func_typ shift_slow shift_fast
+VIEW_LIBS    := $(VIEW_MODELS:%=$(VIEW_DIR)/rxbf_slice_%.lib)
+VIEW_LEFS    := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
+VIEW_ENV      = VIEW_DIR=$(VIEW_DIR) VIEW_ODB=$(FLOW_FINAL_ODB) FLOW_HOME=$(FLOW_HOME)
+VIEW_THREADS ?= 4
+VIEW_ROAD     = openroad -exit -no_init -threads $(VIEW_THREADS)
+LIMITS       ?= signoff/rxbf_slice.limits.toml
 
-.PHONY: views
+.PHONY: views write-views update-views
+
 views: finish
+	$(MAKE) --no-print-directory write-views
+
+# From the final database as it stands. The flow's results are no
+# prerequisite here, so that this target never runs a flow step.
+write-views:
+	@test -f $(FLOW_FINAL_ODB) -a -f $(FLOW_FINAL_GDS) || { echo "views: no final database or GDS in $(FLOW_FINAL_RESULTS)"; exit 1; }
+	rm -rf $(VIEW_DIR)
 	mkdir -p $(VIEW_DIR)
-	for corner in slow fast typ; do \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) VIEW_ODB=$(FLOW_FINAL_ODB) \
-	        openroad -exit -no_init -threads $(THREADS) scripts/write_views.tcl || exit 1; \
-	done
-	python3 scripts/lef_outline.py $(VIEW_DIR)/rxbf_slice.abstract.lef $(VIEW_DIR)/rxbf_slice.lef $(VIEW_DIR)/notch.txt
+	$(VIEW_ENV) $(VIEW_ROAD) scripts/write_views.tcl > $(VIEW_DIR)/views.log 2>&1 \
+	    || { cat $(VIEW_DIR)/views.log; exit 1; }
+	grep -E "^(Via resistance|Chain pins|VIEWS)" $(VIEW_DIR)/views.log
+	python3 scripts/lef_outline.py $(VIEW_DIR)/work/rxbf_slice.abstract.lef $(VIEW_DIR)/rxbf_slice.lef \
+	    $(VIEW_DIR)/work/notch.txt $(VIEW_DIR)/work/port_pins.txt $(VIEW_LEFS)
 	cp $(FLOW_FINAL_GDS) $(VIEW_DIR)/rxbf_slice.gds
 	cp constraints/rxbf_slice_func.sdc constraints/rxbf_slice_shift.sdc $(VIEW_DIR)/
+	$(MAKE) --no-print-directory $(VIEW_LIBS)
+
+# A session of its own for each mode and corner
+$(VIEW_DIR)/rxbf_slice_%.lib: scripts/write_model.tcl
+	$(VIEW_ENV) VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	    $(VIEW_ROAD) scripts/write_model.tcl > $(VIEW_DIR)/model_$*.log 2>&1 \
+	    || { cat $(VIEW_DIR)/model_$*.log; exit 1; }
+	grep -E "^(Model|MODEL)" $(VIEW_DIR)/model_$*.log
+
+# The committed abstract, timing models and pin order table
+update-views:
+	mkdir -p views
+	cp $(VIEW_DIR)/rxbf_slice.lef $(VIEW_LIBS) views/
+	cp $(VIEW_DIR)/chain_pins.rst doc/chain_pins.rst
 
 # IR feed points at the assumed TopMetal2 crossings, committed
 .PHONY: feeds
