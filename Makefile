@@ -84,8 +84,8 @@ signoff: views
 	cat build/checks/checks.log; \
 	exit $$status
 
-# The project's own checks on the final database and netlist, each run even
-# when another fails
+# The project's own checks on the final database, its netlist and the
+# hand-off views, each run even when another fails
 checks:
 	status=0; \
 	FLOORPLAN_ODB=$(FLOW_FINAL_ODB) openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl || status=1; \
@@ -96,6 +96,7 @@ checks:
 	    CLOCK_CORNER=$$corner CLOCK_ODB=$(FLOW_FINAL_ODB) CLOCK_SPEF=$(FLOW_FINAL_RESULTS)/6_final.spef \
 	        openroad -exit -no_init -threads 1 scripts/clock_report.tcl || status=1; \
 	done; \
+	$(MAKE) --no-print-directory read-views || status=1; \
 	if [ $$status -ne 0 ]; then echo "checks: at least one project check failed"; fi; \
 	exit $$status
 

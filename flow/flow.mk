@@ -79,7 +79,7 @@ VIEW_THREADS ?= 4
 VIEW_ROAD     = openroad -exit -no_init -threads $(VIEW_THREADS)
 LIMITS       ?= signoff/rxbf_slice.limits.toml
 
-.PHONY: views write-views update-views
+.PHONY: views write-views read-views update-views
 
 views: finish
 	$(MAKE) --no-print-directory write-views
@@ -105,6 +105,16 @@ $(VIEW_DIR)/rxbf_slice_%.lib: scripts/write_model.tcl
 	    $(VIEW_ROAD) scripts/write_model.tcl > $(VIEW_DIR)/model_$*.log 2>&1 \
 	    || { cat $(VIEW_DIR)/model_$*.log; exit 1; }
 	grep -E "^(Model|MODEL)" $(VIEW_DIR)/model_$*.log
+
+# Every Liberty view read back with the LEF and the netlist, against the
+# specification's port budgets
+read-views:
+	status=0; \
+	for model in $(VIEW_MODELS); do \
+	    READ_DIR=$(VIEW_DIR) READ_MODEL=$$model READ_LIMITS=$(LIMITS) READ_CONFIG=$(CONFIG) FLOW_HOME=$(FLOW_HOME) \
+	        openroad -exit -no_init -threads 1 scripts/read_views.tcl || status=1; \
+	done; \
+	exit $$status
 
 # The committed abstract, timing models and pin order table
 update-views:
