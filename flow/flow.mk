@@ -99,7 +99,7 @@ write-views:
 	cp constraints/rxbf_slice_func.sdc constraints/rxbf_slice_shift.sdc $(VIEW_DIR)/
 	$(MAKE) --no-print-directory $(VIEW_LIBS)
 
-# A session of its own for each mode and corner
+# One OpenROAD run for each mode and corner, with its corner alone loaded
 $(VIEW_DIR)/rxbf_slice_%.lib: scripts/write_model.tcl
 	$(VIEW_ENV) VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
 	    $(VIEW_ROAD) scripts/write_model.tcl > $(VIEW_DIR)/model_$*.log 2>&1 \

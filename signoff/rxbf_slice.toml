@@ -37,6 +37,22 @@ stage  = "layout"
 reason = "scan chains are stitched by location after global placement"
 
 # ==========================================================================
+# Hand-off views
+# ==========================================================================
+
+[[rebuilt]]
+committed = "views/rxbf_slice.lef"
+built     = "build/views/rxbf_slice.lef"
+
+[[rebuilt]]
+committed = "views/rxbf_slice_*.lib"
+built     = "build/views/rxbf_slice_*.lib"
+
+[[rebuilt]]
+committed = "doc/chain_pins.rst"
+built     = "build/views/chain_pins.rst"
+
+# ==========================================================================
 # Faults of the project's own checks
 # ==========================================================================
 
