@@ -1,81 +1,364 @@
 .. ==========================================================================
-.. integration.rst: notes for placing the slice on the die
+.. integration.rst: datasheet of the slice for the die
 .. ==========================================================================
 
 ==============================
 rxbf_slice integration notes
 ==============================
 
-1 Views
+1 Design
+========
+
+``rxbf_slice`` is a flat hard macro in IHP SG13G2 with four two-port SRAMs.
+Sixteen copies sit on each receiver die, abutted west to east, and each adds
+its two channels onto the partial sums that the chain carries from west to
+east. The slice runs on ``clk`` at 100 MHz and on ``hclk`` at 50 MHz, and is
+configured over AHB-Lite. The ports and their behaviour are given in
+*rxbf_slice ports and registers*, and the budgets behind them in the
+specification, *rxbf_slice receive beamformer slice*.
+
+Every figure in this document comes from run 08, a whole ``make signoff``
+from a clean checkout, unless another run is named.
+
+2 Views
 =======
 
 ``make views`` writes the hand-off views of the final database into
-``build/views``. The following table lists them.
+``build/views``, and ``make read-views`` reads them back (section 6.3). The
+abstract and the timing models are also committed in ``views/``. The views
+are listed in the following table.
 
 .. table:: Hand-off views
 
-   ================================ ==================================================
-   file                             contents
-   ================================ ==================================================
-   ``rxbf_slice.gds``               layout, cells and SRAMs as instances
-   ``rxbf_slice.lef``               abstract with the L-shaped outline as OVERLAP
-   ``rxbf_slice_slow.lib``          timing model, 1.08 V, 125 C
-   ``rxbf_slice_fast.lib``          timing model, 1.32 V, -40 C
-   ``rxbf_slice_typ.lib``           timing model, 1.20 V, 25 C
-   ``rxbf_slice.v``                 final netlist
-   ``rxbf_slice_CORNER.spef``       extracted parasitics, one file a corner
-   ``rxbf_slice_func.sdc``          functional constraints
-   ``rxbf_slice_shift.sdc``         scan shift constraints
-   ``rxbf_slice_chain_pins.txt``    partial-sum pins with edge and height
-   ================================ ==================================================
+   ============================== ================================================================
+   file                           contents
+   ============================== ================================================================
+   ``rxbf_slice.gds``             layout, with the SRAMs and standard cells as instances
+   ``rxbf_slice.lef``             abstract, L-shaped OVERLAP outline, antenna areas at the pins
+   ``rxbf_slice.v``               final netlist
+   ``rxbf_slice.pg.v``            final netlist with the supply connections, for LVS
+   ``rxbf_slice_slow.spef``       parasitics, capacitance x1.12, for the slow corner
+   ``rxbf_slice_fast.spef``       parasitics, capacitance x0.88, for the fast corner
+   ``rxbf_slice_typ.spef``        parasitics at nominal capacitance, for the typical corner
+   ``rxbf_slice_func_slow.lib``   timing model, function, 1.08 V, 125 C
+   ``rxbf_slice_func_fast.lib``   timing model, function, 1.32 V, -40 C
+   ``rxbf_slice_func_typ.lib``    timing model, function, 1.20 V, 25 C
+   ``rxbf_slice_shift_slow.lib``  timing model, scan shift, 1.08 V, 125 C
+   ``rxbf_slice_shift_fast.lib``  timing model, scan shift, 1.32 V, -40 C
+   ``rxbf_slice_func.sdc``        functional constraints of the slice
+   ``rxbf_slice_shift.sdc``       scan shift constraints of the slice
+   ============================== ================================================================
 
-Each timing model is written in a session with only its own corner loaded,
-and without the source latency of the clocks, so the die adds its own clock
-insertion delay.
+The three SPEF files come from one extraction with the kit's via
+resistances and differ only in their capacitance unit, which is the scaling
+that sign-off applies to its own extraction. The timing of the sign-off run
+on the flat layout is the slice's sign-off timing. The timing models are
+derived from the same database for the die and do not replace it.
 
-The slice holds no hardened block other than its four SRAMs: its layout is
-flat (the unit hierarchy is kept through synthesis for names and placement
-only), so the flat timing of the sign-off run, on the final database with
-extracted parasitics, is the slice's sign-off timing. The timing models above
-are derived from that database for the die and do not replace it.
+3 Outline and pins
+==================
 
-2 Chain edge
-============
+3.1 Outline and notch
+---------------------
 
-``psum_in_data[i]`` on the west edge and ``psum_out_data[i]`` on the east edge
-lie at the same height, in the same bit order, so that sixteen slices abut
-west to east with straight connections. The file
-``rxbf_slice_chain_pins.txt`` gives the height and layer of every partial-sum
-pin. The partial sums leave a slice 3 cycles after they enter it.
+The slice is 2,503.68 um wide and 1,564.92 um high, less a notch of
+626.40 x 521.64 um at the northeast corner, from (1,877.28, 1,043.28) to
+the corner. The notch holds the ADC bank's reference buffer. No cell, wire,
+strap, pin or obstruction of the slice enters it, and the LEF's OVERLAP
+layer describes the L (3,591,303.6 um2), so the die can place into the
+notch and route through it on every layer. ``make views`` fails if any pin
+or obstruction of the abstract enters the notch.
 
-3 Timing at the die
-===================
+The LEF obstructs Metal1 to TopMetal1 over the L. TopMetal2 belongs to the
+die and is left free over the whole slice.
 
-The die must meet the port budgets of the specification. In addition, the die
-releases ``rst_n`` synchronously to ``clk`` no later than 5.0 ns after the
-clock edge at the slice, and in the same cycle for all sixteen slices, so that
-every slice leaves reset in the same cycle. The delay stream of a slice leads
-its partial sums by exactly 8 cycles, so the die skews each slice's stream by
-3 cycles per position in the chain.
+3.2 Pins by edge
+----------------
 
-4 Power
+The signal pins are placed as given in the following table. Positions are
+pin centres in slice coordinates.
+
+.. table:: Pins by edge
+
+   ========= ============================================ ========= ==============================
+   edge      pins                                         layer     position um
+   ========= ============================================ ========= ==============================
+   north     ``adc0_*``, ``adc1_*``, ``clk``, ``rst_n``   Metal2    x = 861.60 to 1,000.80
+   west      ``psum_in_data``, ``psum_in_valid``          Metal3    y = 433.86 to 998.34
+   east      ``psum_out_data``, ``psum_out_valid``        Metal3    y = 433.86 to 998.34
+   south     ``scan_in``, ``scan_en``, ``test_mode``,     Metal2    x = 802.56 to 837.12
+             ``scan_out``
+   south     ``dly_data``, ``dly_valid``                  Metal2    x = 856.32 to 1,347.84
+   south     AHB-Lite and ``hresetn``                     Metal2    x = 1,367.04 to 1,701.12
+   south     ``hclk``                                     Metal2    x = 1,570.56
+   ========= ============================================ ========= ==============================
+
+3.3 Chain-edge pin order
+------------------------
+
+``psum_in_data[i]`` on the west edge and ``psum_out_data[i]`` on the east
+edge lie at the same height on the same layer, so that slices abut with
+straight Metal3 connections. The pins run at a pitch of 2.52 um in bit
+order from the south, with the valid pin at the north end. The partial sums
+leave a slice 3 cycles after they enter it. ``make views`` writes the
+following table from the final database of run 08, and fails if a pair
+differs in height, layer or edge.
+
+.. include:: chain_pins.rst
+
+4 Clocks
+========
+
+``clk`` enters on the north edge at x = 933.60 um and ``hclk`` on the south
+edge at x = 1,570.56 um, both on Metal2. ``clk`` drives one
+``sg13g2_buf_16`` and ``hclk`` two. The insertion delay from the pin to the registers and SRAM clock
+pins is given in the following table, from ``scripts/clock_report.tcl`` on
+the final database with the 5% derates of the constraints.
+
+.. table:: Clock insertion delay, run 08
+
+   ====== ====== ====== =============== ========== ===================
+   corner clock  sinks  insertion ns    mean ns    SRAM clock pins ns
+   ====== ====== ====== =============== ========== ===================
+   slow   clk    7,125  2.474 to 3.118  2.777      2.748 to 2.934
+   slow   hclk   92     0.977 to 1.068  1.013
+   fast   clk    7,125  1.161 to 1.433  1.287      1.284 to 1.360
+   fast   hclk   92     0.433 to 0.477  0.453
+   ====== ====== ====== =============== ========== ===================
+
+The timing models hold the insertion delay without derates as clock tree
+path arcs, and state the mean arrival at the registers from which the port
+budgets count (section 6.1).
+
+5 Resets
+========
+
+Both resets are asserted asynchronously and released synchronously, each to
+its own clock. Their release and minimum length are given in the following
+table.
+
+.. table:: Resets
+
+   =========== ========================================= ================= ======================
+   reset       release                                   budget ns         minimum low time
+   =========== ========================================= ================= ======================
+   ``rst_n``   on ``clk``, same cycle for all 16 slices  0.0 to 5.0        8 ``clk`` cycles
+   ``hresetn`` on ``hclk``, as AHB-Lite defines          0.0 to 9.0        2 ``hclk`` cycles
+   =========== ========================================= ================= ======================
+
+The release of ``rst_n`` is timed at the reset synchronizer, and the compute
+domain leaves reset two cycles after ``rst_n`` is first sampled high. The
+die must therefore release it on one ``clk`` edge for every slice, so that
+all slices leave reset in the same cycle. In test mode the synchronizer is
+bypassed, and ``rst_n`` must stay high for the whole shift.
+
+6 Timing
+========
+
+6.1 Budgets and their reference
+-------------------------------
+
+The die must meet the port budgets of the specification, which count from
+the mean clock arrival at the slice's registers. A die that times the slice
+at its clock pin adds that arrival to each budget, so an input may arrive
+at most (mean arrival + budget) after the clock edge at the slice's pin.
+The mean arrival of each corner is given in the following table, as each
+timing model states it in its library comment.
+
+.. table:: Mean clock arrival at the registers, run 08
+
+   ====== ========== ===========
+   corner clk ns     hclk ns
+   ====== ========== ===========
+   slow   2.603      0.906
+   typ    1.686      0.584
+   fast   1.182      0.405
+   ====== ========== ===========
+
+The delay stream of a slice leads its partial sums by exactly 8 cycles, so
+the die skews each slice's stream by 3 cycles per position in the chain.
+
+6.2 Timing models
+-----------------
+
+Each timing model is written by ``write_timing_model`` in an OpenROAD run of
+its own, with that corner's Liberty alone loaded, the final database, the
+corner's SPEF and the mode's constraints. With several corners loaded the
+fast model would get the slow corner's clock to output. The constraints are
+read without the driving cell of ``clk`` and ``hclk``, because
+``write_timing_model`` would count it into every arc. The functional models
+hold ``scan_en`` and ``test_mode`` at 0, as the functional sign-off does, so
+they time the die's functional paths and not the static ``scan_en`` tree.
+The shift models hold ``test_mode`` and ``rst_n`` at 1, and ``scan_en`` at 1
+as long as the shift constraints hold it.
+
+The die must note four properties of the models:
+
+* They carry no on-chip variation, because ``write_timing_model`` sets the
+  constraints' derates aside. The die applies its own.
+* The slice's clock tree is held in clock tree path arcs, which count from
+  the clock pin only with propagated clocks. With an ideal clock the timer
+  takes the ideal latency as the arrival at the slice's registers and
+  subtracts the slice's tree.
+* The clock to output arcs hold the late delay alone, so a hold check at the
+  die against a slice output is optimistic by the spread of that path.
+* ``VDD`` and ``VSS`` appear as input pins without arcs, and are left
+  unconnected in a timing netlist.
+
+6.3 Read-back
+-------------
+
+``make read-views`` reads the LEF, the netlist and each timing model in
+OpenROAD, compares their pins, and times each model in a wrapper with the
+specification's clocks, uncertainties and port budgets, counted from the
+mean arrival of section 6.1, with propagated clocks. It fails when a file is
+missing or unreadable, the pins differ, a budgeted port has no arc, or a
+budget is missed. On run 08 every view reads back with 707 signal pins and 2
+supply pins in the LEF, 707 ports in the netlist and 707 signal pins in each
+model. Each model gives an area of 3,457,996 um2, the sum of its instances
+with fill, and the LEF gives the L outline of section 3.1 with the notch
+free.
+
+The worst slack of each budget group in function is given in the following
+table, in ns, for the three functional models. The AHB-Lite rows include
+``hresetn``. The constant outputs ``hrdata[14]``, ``hrdata[15]``,
+``hrdata[30]`` and ``hrdata[31]`` and the unread inputs ``htrans[0]``,
+``hwdata[14]``, ``hwdata[15]``, ``hwdata[30]`` and ``hwdata[31]`` have no
+arc, and ``scan_en`` and ``test_mode`` are held.
+
+.. table:: Port budgets in function against the timing models, run 08
+
+   =================== ===== ====== ========= ====== ====== ====== ====== ====== ======
+   ports               dir   clock  budget    slow          typ           fast
+   ------------------- ----- ------ --------- ------------- ------------- -------------
+   \                                          setup  hold   setup  hold   setup  hold
+   =================== ===== ====== ========= ====== ====== ====== ====== ====== ======
+   ``adc*``            in    clk    0.0, 3.5  4.342  0.998  5.091  0.594  5.502  0.375
+   ``dly*``            in    clk    0.0, 5.5  1.885  1.044  2.794  0.628  3.296  0.410
+   ``psum_in*``        in    clk    0.0, 4.0  2.907  0.924  4.053  0.534  4.693  0.316
+   ``psum_out*``       out   clk    0.0, 4.0  4.490  0.404  4.944  0.227  5.201  0.130
+   ``rst_n``           in    clk    0.0, 5.0  3.538  1.082  3.987  0.644  4.247  0.391
+   ``scan_in[2:0]``    in    clk    0.0, 5.0  3.262  1.139  3.835  0.684  4.143  0.432
+   ``scan_in[3]``      in    hclk   0.0, 5.0  13.653 0.543  13.968 0.299  14.128 0.167
+   ``scan_out[2:0]``   out   clk    0.0, 5.0  3.516  0.558  3.980  0.310  4.236  0.179
+   ``scan_out[3]``     out   hclk   0.0, 5.0  13.319 0.911  13.756 0.506  14.010 0.297
+   AHB-Lite inputs     in    hclk   0.0, 9.0  6.331  0.534  7.897  0.288  8.805  0.160
+   AHB-Lite outputs    out   hclk   0.0, 9.0  9.174  0.574  9.634  0.328  9.897  0.196
+   =================== ===== ====== ========= ====== ====== ====== ====== ====== ======
+
+In scan shift every port has a budget of 0.0 to 10.0 ns at a period of
+40 ns. The worst slack of each group is given in the following table, in
+ns. ``rst_n``, ``scan_en`` and ``test_mode`` are held.
+
+.. table:: Port budgets in scan shift against the timing models, run 08
+
+   =================== ===== ====== ====== ====== ====== ======
+   ports               dir   clock  slow          fast
+   ------------------- ----- ------ ------------- -------------
+   \                                setup  hold   setup  hold
+   =================== ===== ====== ====== ====== ====== ======
+   ``adc*``            in    clk    27.842 0.998  29.002 0.375
+   ``dly*``            in    clk    27.385 1.044  28.796 0.410
+   ``psum_in*``        in    clk    26.907 0.924  28.693 0.316
+   ``psum_out*``       out   clk    28.490 0.404  29.201 0.130
+   ``scan_in[2:0]``    in    clk    28.262 1.139  29.143 0.432
+   ``scan_in[3]``      in    hclk   28.653 0.543  29.128 0.167
+   ``scan_out[2:0]``   out   clk    28.516 0.558  29.236 0.179
+   ``scan_out[3]``     out   hclk   28.319 0.911  29.010 0.297
+   AHB-Lite inputs     in    hclk   25.331 0.534  27.805 0.160
+   AHB-Lite outputs    out   hclk   28.266 0.494  28.935 0.162
+   =================== ===== ====== ====== ====== ====== ======
+
+7 Scan chains
+=============
+
+Every flip-flop of the slice is on one of four scan chains, given in the
+following table. Each chain ends on a flop with a reset, so that
+``scan_out`` is known after reset in function too.
+
+.. table:: Scan chains, run 08
+
+   ===== ======= ======= ================ =================
+   chain clock   flops   input            output
+   ===== ======= ======= ================ =================
+   0     clk     2,373   ``scan_in[0]``   ``scan_out[0]``
+   1     clk     2,374   ``scan_in[1]``   ``scan_out[1]``
+   2     clk     2,370   ``scan_in[2]``   ``scan_out[2]``
+   3     hclk    92      ``scan_in[3]``   ``scan_out[3]``
+   ===== ======= ======= ================ =================
+
+In shift ``scan_en`` and ``test_mode`` are high and both clocks run at
+25 MHz. When the die joins the chains from slice to slice, each
+``scan_out[n]`` to the next slice's ``scan_in[n]`` on the south edge, the
+joint must also meet the functional clock. The specification's limits give
+``scan_in`` and ``scan_out`` a budget of 0.0 to 5.0 ns in function, against
+``clk`` for chains 0 to 2 and against ``hclk`` for chain 3.
+
+8 Power
 =======
 
-The slice's supply pins are its TopMetal1 straps, 2.2 um wide at a pitch of
-75.6 um, VDD and VSS alternating. TopMetal2 belongs to the die. The slice's
-1.5% of static drop is measured from the points where the die's TopMetal2
-rails cross these straps. The sign-off run assumes horizontal TopMetal2 rails
-of each supply every 100 um across the slice, which the die's grid must match
-or improve. The die's own grid is allowed 0.5% up to those points.
+The slice's supply pins are its TopMetal1 straps, 2.2 um wide and vertical,
+at a pitch of 75.6 um for each supply, with ``VDD`` and ``VSS`` alternating
+37.8 um apart. The LEF holds 34 ``VDD`` and 35 ``VSS`` straps. West of the
+notch they run from y = 3.56 um to 1,561.36 um, and below the notch they
+end at y = 1,041.64 um. ``VDDARRAY!`` of the SRAMs joins ``VDD`` inside the
+slice.
 
-5 Test
-======
+The requirements allow 2% of static drop per rail for the die. The slice is
+given 1.5% of it, measured from the points where the die's TopMetal2 rails
+cross the straps, and the die's own grid 0.5% up to those points. The
+sign-off run assumes horizontal TopMetal2 rails of each supply every 100 um
+from y = 50 um, which gives 480 ``VDD`` and 484 ``VSS`` feed points
+(``signoff/rxbf_slice.feeds.toml``, written by ``scripts/feed_points.tcl``).
+The die's grid must cross the straps at least as often. The figures of
+run 08 are given in the following table.
 
-Scan chains 0 to 2 are clocked by ``clk`` and chain 3 by ``hclk``. In shift
-mode ``scan_en`` and ``test_mode`` are high and both clocks run at 25 MHz.
-``test_mode`` bypasses the compute reset synchronizer, so that ``rst_n``
-drives the compute domain's reset pins directly. The tester holds ``rst_n``
-high for the whole shift, since a low ``rst_n`` would clear the chains; the
-shift constraints state this by case analysis. Each chain ends on a flop with
-a reset, so that ``scan_out`` is known after reset in function too. The chain
-lengths are printed by ``scripts/check_floorplan.tcl`` for each build.
+.. table:: Power and static drop, run 08
+
+   ========================================= =========================
+   item                                      value
+   ========================================= =========================
+   static drop, ``VDD``                      0.097% (1.17 mV)
+   static drop, ``VSS``                      0.091% (1.10 mV)
+   power on the workload, typical corner     53.7 mW
+   clock network                             21.5 mW
+   sequential cells                          16.5 mW
+   combinational cells                       10.1 mW
+   SRAMs                                     5.6 mW
+   leakage                                   0.02 mW
+   ========================================= =========================
+
+The power is that of the bench run ``test=workload`` (one 128 x 512 image
+with the next record captured) in function at 100 MHz and 50 MHz.
+
+9 Physical verification
+=======================
+
+9.1 Fill and density
+--------------------
+
+The GDS holds filler cells in the rows but no metal, active or poly fill.
+Density was not checked in the sign-off DRC, which is otherwise clean. The
+die fills every layer over the slice after merging its GDS and checks
+density on the whole die.
+
+9.2 LVS
+-------
+
+The sign-off LVS compares the GDS with the netlist with supplies and is
+clean, with 192,664 instances, 79,829 nets and 709 ports. The four
+``RM_IHPSG13_2P_1024x32_c2_bm_bist`` SRAMs are black boxes, as the kit
+provides them, and the die's LVS must treat them the same way.
+
+9.3 Antennas at the slice's edge
+--------------------------------
+
+The slice's own antenna check is clean, but it cannot see the die's wire on
+a net that leaves the slice. Each signal pin of the LEF therefore carries
+the gate area (``ANTENNAGATEAREA``) and the diffusion area
+(``ANTENNADIFFAREA``) of the cells on its net inside the slice, summed from
+the cells' own LEF. Every input drives a delay cell or buffer, 59 input nets
+already carry an antenna diode, and every output is driven by a buffer or
+tie cell. The wire between the pin and those cells is not stated, so the
+die's check counts from the pin. The die checks and repairs these nets with
+its own wire, after placing and routing the slices.

@@ -96,6 +96,12 @@ project. Each was seen to fail on a bad input, as the table states.
                                    each clock at one corner, on the      SPEF and an unreadable SPEF
                                    final database and its SPEF           (run by hand on the tree's
                                                                          database)
+   ``scripts/read_views.tcl``      hand-off views read back: pins of     a Liberty view cut short, one
+                                   LEF, netlist and timing model, the    with a port's arcs removed,
+                                   L outline and its free notch, port    and a missing view (run by
+                                   budgets against each model            hand on run 08's views)
+   ``scripts/lef_outline.py``      no pin, strap or obstruction of the   a supply strap drawn into the
+                                   abstract in the notch                 notch (run by hand)
    =============================== ===================================== ===============================
 
 ``scripts/clock_report.tcl`` reports and judges nothing against a bar: the
@@ -119,6 +125,11 @@ the rising-edge arrivals at every register, clock gate and SRAM clock pin.
   and capture. Its tree reached the clock-gate test enables in about 7 ns at
   the slow corner in run 07, against the 40 ns shift period, but no check
   holds it there.
+* ``scripts/read_views.tcl`` times the timing models without on-chip
+  variation, since ``write_timing_model`` leaves the derates out, and their
+  clock to output arcs hold the late delay alone. Its hold figures at the
+  outputs are therefore optimistic, and the flat sign-off timing is the one
+  that counts.
 * The ECO stage repairs on extracted parasitics, but the nets that it creates
   have none (OpenROAD's EST-0027), so its new buffers are sized on pin loads
   alone; the sign-off run after it is the figure that counts.

@@ -105,8 +105,10 @@ floorplan check. Other targets:
 | `make eco` | ECO stage on the routed database (`flow/eco.tcl`, flow variant `eco`) |
 | `make finish` | the ECO stage, then the final database and GDS |
 | `make signoff` | flow to GDS, hand-off views, the whole `signoff run` and the project's checks (`RECORD=--record` writes `runs/signoff.csv`) |
-| `make checks` | the project's checks on the final database: floorplan, filter loops, scan shift, four-state reset, clock report |
-| `make views` | GDS, LEF with the L outline, Liberty and SPEF per corner, netlist, SDC, chain pin order |
+| `make checks` | the project's checks on the final database: floorplan, filter loops, scan shift, four-state reset, clock report, and the read-back of the hand-off views |
+| `make views` | hand-off views into `build/views`: GDS, LEF with the L outline, Liberty per mode and corner, SPEF per corner, netlists, SDC, chain pin order (`make write-views` from the final database alone) |
+| `make read-views` | reads the views back in OpenROAD against the specification's port budgets |
+| `make update-views` | copies the LEF, the Liberty views and the chain pin order into `views/` and `doc/` |
 | `make picture` | unit map of the placed slice into `runs/placed.png` |
 
 Build products go to `build/`, which is not part of the repository.
