@@ -4,7 +4,8 @@
 
 # Chains 0 to 2 take the flops on clk and chain 3 those on hclk. Each chain
 # snakes through upright columns of its strip, so that neighbours in the
-# chain are neighbours on the die.
+# chain are neighbours on the die, and takes the flops of one clock gate in
+# a row.
 set block        [ord::get_db_block]
 set dbu          [$block getDbUnitsPerMicron]
 set buffer       [[ord::get_db] findMaster sg13g2_buf_2]
@@ -46,6 +47,27 @@ proc clock_port {iterm} {
         if {$input eq "NULL"} {
             set input [$inst findITerm A]
         }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Clock gate behind a clock pin, empty for a flop on the free clock
+proc clock_gate {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || [string match "*dbBTerm" $driver]} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set input [$inst findITerm A]
         if {$input eq "NULL"} {
             return ""
         }
@@ -159,13 +181,26 @@ proc snake_order {units column_width} {
         set column [expr {min($count - 1, int(([lindex $unit 0] - $x_min) / $width))}]
         dict lappend columns $column $unit
     }
-    set order {}
+    set snake {}
     for {set column 0} {$column < $count} {incr column} {
         if {![dict exists $columns $column]} {
             continue
         }
         set direction [expr {$column % 2 ? "-decreasing" : "-increasing"}]
-        foreach unit [lsort -integer $direction -index 1 [dict get $columns $column]] {
+        lappend snake {*}[lsort -integer $direction -index 1 [dict get $columns $column]]
+    }
+
+    # The flops of one clock gate stay together, in the order in which the
+    # snake first reaches them. A scan hop between the trees of two gates
+    # carries the derate of their unshared clock path, and run 08 needed a
+    # hold buffer on more than half of its 4,509 such hops.
+    set groups {}
+    foreach unit $snake {
+        dict lappend groups [clock_gate [[lindex $unit 2 0] findITerm CLK]] $unit
+    }
+    set order {}
+    dict for {gate members} $groups {
+        foreach unit $members {
             lappend order {*}[lindex $unit 2]
         }
     }
