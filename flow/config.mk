@@ -85,8 +85,18 @@ export POST_GLOBAL_PLACE_TCL = $(RXBF_ROOT)/flow/scan_stitch.tcl
 # count from the mean clock arrival before timing repair
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(RXBF_ROOT)/flow/post_cts.tcl
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+
+# The tree builder takes clock gates and SRAM clock pins as macro sinks, and
+# by default shares one buffer among four of them within 1,371 um. A
+# 100 um limit on those clusters brought the spread on the placement
+# estimate from 0.551 to 0.358 ns at the slow corner. CTS_ARGS replaces the
+# whole argument list of the clock tree step.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -distance_between_buffers 100 \
+                                -sink_clustering_size 8 \
+                                -macro_clustering_size 4 \
+                                -macro_clustering_max_diameter 100
+
 # Run 06 repaired hold with a 0.03 ns margin on the flow's parasitics and
 # missed sign-off by up to 0.103 ns after routing and extraction
 export HOLD_SLACK_MARGIN      = 0.15
