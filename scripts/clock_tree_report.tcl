@@ -306,6 +306,29 @@ if {[llength $inner]} {
         [tcl::mathfunc::max {*}$inner]]
 }
 
+puts ""
+puts "Skew of clk"
+
+# report_clock_skew fails with -clock here, so it reports every clock and
+# the block of clk is picked out
+foreach kind {setup hold} {
+    with_output_to_variable text "report_clock_skew -$kind -digits 3"
+    set clock ""
+    set skew ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*Clock\s+(\S+)\s*$} $line -> clock]} {
+            continue
+        }
+        if {$clock eq "clk" && [regexp "^\\s*(-?\[0-9\]+\\.\[0-9\]+)\\s+$kind skew" $line -> skew]} {
+            break
+        }
+    }
+    if {$skew eq ""} {
+        fail "report_clock_skew -$kind gave no skew for clk"
+    }
+    puts [format "  %-34s %8.3f" "$kind skew" $skew]
+}
+
 if {$sinks_file ne ""} {
     set handle [open $sinks_file w]
     puts $handle "pin,kind,levels,gates,leaf,split,top,x,y,arrival,gate_arrival"
@@ -321,6 +344,11 @@ if {$sinks_file ne ""} {
 
 # Hold repair names its buffers hold<N>, inside the hierarchy of the load
 set holds {}
+if {[info exists ::env(CLOCK_HOLDS)] && $::env(CLOCK_HOLDS) eq "0"} {
+    puts ""
+    puts "CLOCK TREE DONE at the $corner corner, hold buffers left out"
+    exit 0
+}
 foreach inst [$block getInsts] {
     if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
         lappend holds $inst
@@ -477,3 +505,5 @@ if {$holds_file ne ""} {
 
 puts ""
 puts "CLOCK TREE DONE at the $corner corner"
+
+exit 0
