@@ -76,32 +76,39 @@ project. Each was seen to fail on a bad input, as the table states.
 
 .. table:: Project checks
 
-   =============================== ===================================== ===============================
-   script                          checks                                bad input that fails it
-   =============================== ===================================== ===============================
-   ``scripts/check_floorplan.tcl`` outline, notch, SRAM orientation and  one partial-sum pin moved by
-                                   halos, utilization, pin sides and     one pitch
-                                   order, layers, supply pins, chains    (``scripts/fault_moved_pin.tcl``)
-   ``scripts/loop_slack.tcl``      worst setup slack of each filter      a database without the loop
-                                   loop at the slow corner               registers
-   ``scripts/reset_xcheck.sh``     four-state simulation, no unknown     ``--selftest``: one reset
-                                   output after reset (Icarus)           removed from a copy of the RTL
-   ``scripts/scan_shift.sh``       every chain traced and shifted at     ``--selftest``: two scan
-                                   25 MHz                                inputs swapped in a copy
-   ``scripts/def_wires.py``        routed signal wires (read from a      ``tests/def_wires/``: a wire in
-                                   DEF by ``check_floorplan.tcl``) stay  the notch, one on TopMetal1, a
-                                   out of the notch and on Metal1 to     top via, and an unreadable
-                                   Metal5                                point (``make script-tests``)
-   ``scripts/clock_report.tcl``    insertion delay, spread and skew of   an unknown corner, a missing
-                                   each clock at one corner, on the      SPEF and an unreadable SPEF
-                                   final database and its SPEF           (run by hand on the tree's
-                                                                         database)
-   =============================== ===================================== ===============================
+   ================================= ===================================== ===============================
+   script                            checks                                bad input that fails it
+   ================================= ===================================== ===============================
+   ``scripts/check_floorplan.tcl``   outline, notch, SRAM orientation and  one partial-sum pin moved by
+                                     halos, utilization, pin sides and     one pitch
+                                     order, layers, supply pins, chains    (``scripts/fault_moved_pin.tcl``)
+   ``scripts/loop_slack.tcl``        worst setup slack of each filter      a database without the loop
+                                     loop at the slow corner               registers
+   ``scripts/reset_xcheck.sh``       four-state simulation, no unknown     ``--selftest``: one reset
+                                     output after reset (Icarus)           removed from a copy of the RTL
+   ``scripts/scan_shift.sh``         every chain traced and shifted at     ``--selftest``: two scan
+                                     25 MHz                                inputs swapped in a copy
+   ``scripts/def_wires.py``          routed signal wires (read from a      ``tests/def_wires/``: a wire in
+                                     DEF by ``check_floorplan.tcl``) stay  the notch, one on TopMetal1, a
+                                     out of the notch and on Metal1 to     top via, and an unreadable
+                                     Metal5                                point (``make script-tests``)
+   ``scripts/clock_report.tcl``      insertion delay, spread and skew of   an unknown corner, a missing
+                                     each clock at one corner, on the      SPEF and an unreadable SPEF
+                                     final database and its SPEF           (run by hand on the tree's
+                                                                           database)
+   ``scripts/clock_tree_report.tcl`` insertion of ``clk`` by gating,       a missing database, an unknown
+                                     tree, copied driver, levels and       corner and an unreadable SPEF
+                                     distance, and each hold buffer        (run by hand)
+                                     chain by endpoint class
+   ================================= ===================================== ===============================
 
 ``scripts/clock_report.tcl`` reports and judges nothing against a bar: the
 skew figures are those of OpenSTA's ``report_clock_skew``, which include the
 clock uncertainty and the checks at clock gates, and the spread is that of
 the rising-edge arrivals at every register, clock gate and SRAM clock pin.
+``scripts/clock_tree_report.tcl`` judges nothing either. It takes as hold
+buffers the cells that the repair names ``hold<N>``, and classes each chain
+of them by the worst hold path through its first buffer.
 
 4 Known weaknesses
 ==================
