@@ -454,7 +454,13 @@ foreach head $heads {
     set launch_pin  [clock_pin_of $start]
     set capture_pin [clock_pin_of $end]
     set difference ""
-    set relation [expr {$launch_pin eq "" ? "from an input port" : "to an output port"}]
+    if {$launch_pin eq ""} {
+        set relation "from an input port"
+    } elseif {$capture_pin eq ""} {
+        set relation "to an output port"
+    } else {
+        set relation "from another clock"
+    }
     if {[dict exists $sinks $launch_pin] && [dict exists $sinks $capture_pin]} {
         set launch  [dict get $sinks $launch_pin]
         set capture [dict get $sinks $capture_pin]
