@@ -12,7 +12,7 @@ SIM_THREADS ?= 4
 
 export TMPDIR ?= /tmp
 
-.PHONY: all ci ci-function ci-layout script-tests checks cases model-test bench function mutants early floorplan-check signoff picture clean
+.PHONY: all loop-check ci ci-function ci-layout script-tests checks cases model-test bench function mutants early floorplan-check signoff picture clean
 
 all: ci
 
@@ -89,7 +89,7 @@ signoff: views
 checks:
 	status=0; \
 	FLOORPLAN_ODB=$(FLOW_FINAL_ODB) openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl || status=1; \
-	LOOP_DESIGN=$(FLOW_FINAL_ODB) LOOP_SPEF=$(FLOW_FINAL_RESULTS)/6_final_slow.spef openroad -exit -no_init -threads 1 scripts/loop_slack.tcl || status=1; \
+	$(MAKE) --no-print-directory loop-check || status=1; \
 	bash scripts/scan_shift.sh $(FLOW_FINAL_RESULTS)/6_final.v || status=1; \
 	bash scripts/reset_xcheck.sh $(FLOW_FINAL_RESULTS)/6_final.v || status=1; \
 	for corner in slow fast; do \
@@ -98,6 +98,16 @@ checks:
 	done; \
 	$(MAKE) --no-print-directory read-views || status=1; \
 	if [ $$status -ne 0 ]; then echo "checks: at least one project check failed"; fi; \
+	exit $$status
+
+# Filter loops on the final database in both modes, with the exceptions of
+# each mode listed
+loop-check:
+	status=0; \
+	for mode in func shift; do \
+	    LOOP_MODE=$$mode LOOP_DESIGN=$(FLOW_FINAL_ODB) LOOP_SPEF=$(FLOW_FINAL_RESULTS)/6_final_slow.spef \
+	        openroad -exit -no_init -threads 1 scripts/loop_slack.tcl || status=1; \
+	done; \
 	exit $$status
 
 clean:

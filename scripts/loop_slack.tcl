@@ -48,7 +48,40 @@ if {[ord::get_db_block] ne "NULL"} {
         }
     }
 }
-read_sdc [file join $root constraints/rxbf_slice_func.sdc]
+# Constraints of one sign-off mode; function holds scan_en low as the
+# sign-off run does
+set mode [expr {[info exists ::env(LOOP_MODE)] ? $::env(LOOP_MODE) : "func"}]
+set sdc_files [list [file join $root constraints/rxbf_slice_$mode.sdc]]
+if {[info exists ::env(LOOP_EXTRA_SDC)]} {
+    lappend sdc_files $::env(LOOP_EXTRA_SDC)
+}
+foreach sdc $sdc_files {
+    if {![file exists $sdc]} {
+        puts "LOOP FAIL: no constraints $sdc for mode $mode"
+        exit 1
+    }
+}
+if {$mode eq "func"} {
+    set ::SIGNOFF_MODE func
+}
+foreach sdc $sdc_files {
+    read_sdc $sdc
+}
+
+# Every exception of the mode, listed for the record
+set exception_commands {set_false_path set_max_delay set_min_delay set_multicycle_path
+    set_case_analysis set_disable_timing set_clock_groups}
+foreach sdc $sdc_files {
+    set handle [open $sdc]
+    set number 0
+    while {[gets $handle line] >= 0} {
+        incr number
+        if {[lindex [split [string trim $line]] 0] in $exception_commands} {
+            puts "LOOP exception $mode [file tail $sdc]:$number [string trim $line]"
+        }
+    }
+    close $handle
+}
 
 # Routed: the slow corner's extraction, at sign-off's capacitance factor.
 # Placed: the flow's estimate at the same factor.
@@ -104,7 +137,23 @@ foreach channel [lsort [dict keys $channels]] {
         set failed 1
         continue
     }
-    set slack [get_property [lindex $paths 0] slack]
-    puts [format "LOOP %s slack_ns %.3f" $label $slack]
+    set end   [lindex $paths 0]
+    set slack [get_property $end slack]
+    puts [format "LOOP %s mode %s slack_ns %.3f" $label $mode $slack]
+
+    # The loop must be an ordinary one-cycle setup check: no false path,
+    # maximum delay or multicycle may reach its registers
+    if {![$end is_check] || [$end is_path_delay] || [$end is_unconstrained] || [$end check_role] ne "setup"} {
+        puts "LOOP FAIL: $label loop is not an ordinary setup check in mode $mode, so an exception reaches it"
+        set failed 1
+        continue
+    }
+    set period [get_property [get_clocks clk] period]
+    set window [expr {1e9 * ([$end data_required_time] - [$end target_clk_delay] + [$end margin])}]
+    if {$window < 0.5 * $period || $window > 1.5 * $period} {
+        puts [format "LOOP FAIL: %s loop is captured %.3f ns after launch in mode %s, not within one %.1f ns period" \
+            $label $window $mode $period]
+        set failed 1
+    }
 }
 exit $failed

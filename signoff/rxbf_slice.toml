@@ -68,6 +68,13 @@ build   = "openroad -exit -no_init -threads 1 scripts/fault_outline.tcl"
 command = "openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl"
 says    = "starting utilization"
 
+[[fault]]
+name    = "loop_multicycle"
+patch   = "tests/faults/loop_multicycle.patch"
+command = "make --no-print-directory loop-check"
+says    = "not within one"
+needs   = ["build/flow/results/ihp-sg13g2/rxbf_slice/eco/6_final.odb", "build/flow/results/ihp-sg13g2/rxbf_slice/eco/6_final_slow.spef"]
+
 # ==========================================================================
 # Clock-domain crossings
 # ==========================================================================
