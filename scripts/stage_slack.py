@@ -25,6 +25,11 @@ def fail(message):
     sys.exit(1)
 
 
+def signed(value):
+    text = f"{value:+.3f}"
+    return "0.000" if text in ("+0.000", "-0.000") else text
+
+
 def stage_figures(reports, stage, variant):
     path = reports / variant / f"slack_{stage}.txt"
     if not path.is_file():
@@ -49,9 +54,9 @@ def main():
     rows = []
     for stage, variant, label in STAGES:
         setup, hold, parasitics = stage_figures(reports, stage, variant)
-        rows.append((label, parasitics.replace("_", " "), f"{setup:+.3f}", f"{hold:+.3f}",
-                     f"{setup - signoff[0]:+.3f}", f"{hold - signoff[1]:+.3f}"))
-    rows.append(("sign-off", "extracted", f"{signoff[0]:+.3f}", f"{signoff[1]:+.3f}", "", ""))
+        rows.append((label, parasitics.replace("_", " "), signed(setup), signed(hold),
+                     signed(setup - signoff[0]), signed(hold - signoff[1])))
+    rows.append(("sign-off", "extracted", signed(signoff[0]), signed(signoff[1]), "", ""))
 
     header = ("stage", "parasitics", "setup slow", "hold fast", "setup - sign-off", "hold - sign-off")
     widths = [max(len(row[i]) for row in rows + [header]) for i in range(len(header))]
