@@ -13,20 +13,24 @@ excluded. A dash marks a figure that the run did not reach.
 
 .. table:: Runs
 
-   === ============================ ============= ====== ====== ======= ======== ===== ======================= ========= =========
-   run change                       stage reached WNS ns TNS ns hold ns overflow DRC   area                    loop 0 ns loop 1 ns
-   === ============================ ============= ====== ====== ======= ======== ===== ======================= ========= =========
-   01  trial synthesis, W 12/16/24  synthesis     \-     \-     \-      \-       \-    37,242 cells at W 12    \-        \-
-   02  flat, then hierarchical      synthesis     \-     \-     \-      \-       \-    54,586 cells, 0.785 mm2 \-        \-
-   03  first placement, W 16        clock tree    -0.003 -0.003 +0.012  0        \-    61.8%                   +1.39     +0.49
-   04  early sign-off of the SDC    placement     \-     \-     \-      \-       \-    \-                      n/m       n/m
-   05  W 12, registered table read  global route  +0.03  0.00   0 viol. 0        \-    56.2% placed            +1.62     +1.49
-   06  first route, sign-off groups GDS, sign-off +0.058 \-     -0.103  0        0     56.6%                   +1.86     +1.40
-   07  margins, clock split, ECO    GDS, sign-off -0.464 -2.027 +0.084  0        9,697 63.4% routed            +1.883    +1.407
-   08  scaled estimates, clean run  GDS, sign-off +0.213 0.00   +0.090  0        0     63.4% routed            +1.669    +1.610
-   === ============================ ============= ====== ====== ======= ======== ===== ======================= ========= =========
+   === ============================= ==================== ====== ====== ======= ======== ===== ======================= ========= =========
+   run change                        stage reached        WNS ns TNS ns hold ns overflow DRC   area                    loop 0 ns loop 1 ns
+   === ============================= ==================== ====== ====== ======= ======== ===== ======================= ========= =========
+   01  trial synthesis, W 12/16/24   synthesis            \-     \-     \-      \-       \-    37,242 cells at W 12    \-        \-
+   02  flat, then hierarchical       synthesis            \-     \-     \-      \-       \-    54,586 cells, 0.785 mm2 \-        \-
+   03  first placement, W 16         clock tree           -0.003 -0.003 +0.012  0        \-    61.8%                   +1.39     +0.49
+   04  early sign-off of the SDC     placement            \-     \-     \-      \-       \-    \-                      n/m       n/m
+   05  W 12, registered table read   global route         +0.03  0.00   0 viol. 0        \-    56.2% placed            +1.62     +1.49
+   06  first route, sign-off groups  GDS, sign-off        +0.058 \-     -0.103  0        0     56.6%                   +1.86     +1.40
+   07  margins, clock split, ECO     GDS, sign-off        -0.464 -2.027 +0.084  0        9,697 63.4% routed            +1.883    +1.407
+   08  scaled estimates, clean run   GDS, sign-off        +0.213 0.00   +0.090  0        0     63.4% routed            +1.669    +1.610
+   09  scaled ECO; gate-grouped scan ECO, sign-off timing +0.218 0.00   +0.089  0        \-    63.4% routed            +1.693    +1.679
+   === ============================= ==================== ====== ====== ======= ======== ===== ======================= ========= =========
 
-Runs 06 to 08 give the sign-off command's figures, with extracted
+Run 09 is run 08's routed database through the new ECO and final stage, with
+sign-off's timing group alone (its DRC was not run), and a trial of
+gate-grouped chains and clustered clock gates to global route (see its
+record). Runs 06 to 08 give the sign-off command's figures, with extracted
 parasitics, for the functional mode; their DRC column is the sign-off run's
 count of routing faults (run 07: minimum-area faults, see its record). Run 08
 is the whole ``make signoff`` from a clean checkout, recorded in
