@@ -315,7 +315,8 @@ The following table gives the clocks.
    ``hclk``  shift  40         0.60        0.05             scan clock
    ========= ====== ========== =========== ================ =======================
 
-``clk`` and ``hclk`` are asynchronous. Every register lives in the compute
+In function ``clk`` and ``hclk`` are asynchronous. In test both come from the
+tester's one timebase (section 7.3). Every register lives in the compute
 domain except the AHB-Lite slave. A transfer crosses over a four-phase request
 and acknowledge handshake with the address, write data and read data held
 stable while the request or acknowledge is high. Only the request, the

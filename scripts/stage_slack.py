@@ -14,21 +14,20 @@ STAGES = [
     ("route", "eco", "detailed route"),
     ("eco", "eco", "after the ECO"),
     ("final", "eco", "final"),
+    ("final_func", "eco", "final, scan_en low"),
 ]
+
 LINE = re.compile(r"^STAGE\s+(\S+)\s+setup_slow\s+([-+]?\d+\.\d+)\s+hold_fast\s+([-+]?\d+\.\d+)\s+parasitics\s+(\S+)\s*$")
 SETUP = "setup_slack_func_slow_1p08V_125C_ns"
 HOLD = "hold_slack_func_fast_1p32V_m40C_ns"
-
 
 def fail(message):
     print(f"STAGE_SLACK FAIL: {message}")
     sys.exit(1)
 
-
 def signed(value):
     text = f"{value:+.3f}"
     return "0.000" if text in ("+0.000", "-0.000") else text
-
 
 def stage_figures(reports, stage, variant):
     path = reports / variant / f"slack_{stage}.txt"
@@ -39,7 +38,6 @@ def stage_figures(reports, stage, variant):
     if not match or match.group(1) != stage:
         fail(f"{path} cannot be read")
     return float(match.group(2)), float(match.group(3)), match.group(4)
-
 
 def main():
     if len(sys.argv) != 3:
@@ -69,7 +67,6 @@ def main():
     for row in rows:
         print("   " + " ".join((text or "\\-").ljust(width) for text, width in zip(row, widths)).rstrip())
     print(rule)
-
 
 if __name__ == "__main__":
     main()
