@@ -3,7 +3,7 @@
 `make views` generates these files from the final database, and
 `make update-views` copies them here from `build/views`. They are not edited
 by hand. The sign-off run rebuilds them and compares the two (`[[rebuilt]]`
-in `signoff/rxbf_slice.toml`). The files committed now come from run 08.
+in `signoff/rxbf_slice.toml`). The files committed now come from run 10, the closing run.
 
 | file | contents | generator |
 |---|---|---|
