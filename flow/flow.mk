@@ -100,11 +100,12 @@ write-views:
 	$(MAKE) --no-print-directory $(VIEW_LIBS)
 
 # One OpenROAD run for each mode and corner, with its corner alone loaded
-$(VIEW_DIR)/rxbf_slice_%.lib: scripts/write_model.tcl
+$(VIEW_DIR)/rxbf_slice_%.lib: scripts/write_model.tcl scripts/sort_timing.py
 	$(VIEW_ENV) VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
 	    $(VIEW_ROAD) scripts/write_model.tcl > $(VIEW_DIR)/model_$*.log 2>&1 \
 	    || { cat $(VIEW_DIR)/model_$*.log; exit 1; }
 	grep -E "^(Model|MODEL)" $(VIEW_DIR)/model_$*.log
+	python3 scripts/sort_timing.py $@
 
 # Every Liberty view read back with the LEF and the netlist, against the
 # specification's port budgets
