@@ -370,6 +370,57 @@ cycle must therefore pulse one clock at a time, because a capture from
 ``hclk`` flops into ``clk`` flops misses hold by about 0.7 ns at the fast
 corner (run 08).
 
+7.4 Clock tree
+--------------
+
+``clk`` enters at the north edge at x = 933.6 um, in the pocket between the
+north SRAMs. Its tree is built from ``sg13g2_buf_16`` alone and splits below
+the root into two trees. One serves the 316 clock gates and the eight SRAM
+clock pins, which the tree builder takes as macro sinks, and the other the
+402 ungated flops. Every clock gate is an ``sg13g2_slgcp_1`` with its test
+enable on ``scan_en``, and no gate sits behind another. The following table
+gives the sinks of ``clk``.
+
+.. table:: Sinks of ``clk``
+
+   ============================== ====== ==================================
+   sink                           count  driven from
+   ============================== ====== ==================================
+   clock gate                     316    gate and SRAM tree
+   flop behind a clock gate       6,715  the tree below its gate
+   ungated flop                   402    register tree
+   SRAM clock pin                 8      gate and SRAM tree, ungated
+   ============================== ====== ==================================
+
+Flops are clustered eight to a buffer, and the trunks are buffered every
+100 um. Gates and SRAM clock pins are clustered four to a buffer within
+100 um, so that gates whose own trees differ in depth do not share a leaf
+buffer. A buffer that the built tree leaves with more than eight flops is
+copied, and the flops are shared among the copies by position. The scan
+chains keep the flops of one clock gate together, because a scan hop between
+the trees of two gates carries the derate of their unshared clock path and
+needs a hold buffer.
+
+The following table gives the insertion delay of the final layout, with the
+late derate, at each corner on the sign-off extraction (run 10).
+
+.. table:: Insertion of ``clk``, run 10
+
+   ============================ ====== ===================== =====================
+   sink                         count  slow min, mean, max   fast min, mean, max
+   ============================ ====== ===================== =====================
+   flop behind a clock gate     6,715  2.605  2.772  2.953   1.179  1.245  1.329
+   ungated flop                 402    2.616  2.755  2.843   1.172  1.234  1.274
+   SRAM clock pin               8      2.744  2.823  2.889   1.252  1.276  1.298
+   all sinks                    7,125  2.605  2.771  2.953   1.172  1.244  1.329
+   ============================ ====== ===================== =====================
+
+The spread is 0.347 ns at the slow corner and 0.157 ns at the fast corner.
+It lies between the trees of different gates. The flops behind one gate lie
+within 0.058 ns of each other, and the spread follows the number of buffer
+levels (17 to 24), not the distance from the pin. ``hclk`` has its own tree, with a
+mean arrival of 0.98 ns at the registers at the slow corner.
+
 8 Floorplan
 ===========
 
