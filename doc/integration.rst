@@ -17,8 +17,8 @@ configured over AHB-Lite. The ports and their behaviour are given in
 *rxbf_slice ports and registers*, and the budgets behind them in the
 specification, *rxbf_slice receive beamformer slice*.
 
-Every figure in this document comes from run 08, a whole ``make signoff``
-from a clean checkout, unless another run is named.
+Every figure in this document comes from run 10, the closing run, a whole
+``make signoff`` from a clean checkout, unless another run is named.
 
 2 Views
 =======
@@ -101,7 +101,7 @@ edge lie at the same height on the same layer, so that slices abut with
 straight Metal3 connections. The pins run at a pitch of 2.52 um in bit
 order from the south, with the valid pin at the north end. The partial sums
 leave a slice 3 cycles after they enter it. ``make views`` writes the
-following table from the final database of run 08, and fails if a pair
+following table from the final database of run 10, and fails if a pair
 differs in height, layer or edge.
 
 .. include:: chain_pins.rst
@@ -115,15 +115,15 @@ edge at x = 1,570.56 um, both on Metal2. ``clk`` drives one
 pins is given in the following table, from ``scripts/clock_report.tcl`` on
 the final database with the 5% derates of the constraints.
 
-.. table:: Clock insertion delay, run 08
+.. table:: Clock insertion delay, run 10
 
    ====== ====== ====== =============== ========== ===================
    corner clock  sinks  insertion ns    mean ns    SRAM clock pins ns
    ====== ====== ====== =============== ========== ===================
-   slow   clk    7,125  2.474 to 3.118  2.777      2.748 to 2.934
-   slow   hclk   92     0.977 to 1.068  1.013
-   fast   clk    7,125  1.161 to 1.433  1.287      1.284 to 1.360
-   fast   hclk   92     0.433 to 0.477  0.453
+   slow   clk    7,125  2.605 to 2.953  2.771      2.744 to 2.889
+   slow   hclk   92     0.993 to 1.071  1.028
+   fast   clk    7,125  1.172 to 1.329  1.244      1.252 to 1.298
+   fast   hclk   92     0.431 to 0.474  0.450
    ====== ====== ====== =============== ========== ===================
 
 The timing models hold the insertion delay without derates as clock tree
@@ -165,14 +165,14 @@ at most (mean arrival + budget) after the clock edge at the slice's pin.
 The mean arrival of each corner is given in the following table, as each
 timing model states it in its library comment.
 
-.. table:: Mean clock arrival at the registers, run 08
+.. table:: Mean clock arrival at the registers, run 10
 
    ====== ========== ===========
    corner clk ns     hclk ns
    ====== ========== ===========
-   slow   2.603      0.906
-   typ    1.686      0.584
-   fast   1.182      0.405
+   slow   2.555      0.909
+   typ    1.657      0.586
+   fast   1.163      0.406
    ====== ========== ===========
 
 The delay stream of a slice leads its partial sums by exactly 8 cycles, so
@@ -189,8 +189,9 @@ read without the driving cell of ``clk`` and ``hclk``, because
 ``write_timing_model`` would count it into every arc. The functional models
 hold ``scan_en`` and ``test_mode`` at 0, as the functional sign-off does, so
 they time the die's functional paths and not the static ``scan_en`` tree.
-The shift models hold ``test_mode`` and ``rst_n`` at 1, and ``scan_en`` at 1
-as long as the shift constraints hold it.
+The shift models hold ``test_mode`` and ``rst_n`` at 1 and leave ``scan_en``
+free, so they give its setup and hold against both clocks, as the shift
+mode of sign-off times it.
 
 The die must note four properties of the models:
 
@@ -213,9 +214,9 @@ OpenROAD, compares their pins, and times each model in a wrapper with the
 specification's clocks, uncertainties and port budgets, counted from the
 mean arrival of section 6.1, with propagated clocks. It fails when a file is
 missing or unreadable, the pins differ, a budgeted port has no arc, or a
-budget is missed. On run 08 every view reads back with 707 signal pins and 2
+budget is missed. On run 10 every view reads back with 707 signal pins and 2
 supply pins in the LEF, 707 ports in the netlist and 707 signal pins in each
-model. Each model gives an area of 3,457,996 um2, the sum of its instances
+model. Each model gives an area of 3,458,136 um2, the sum of its instances
 with fill, and the LEF gives the L outline of section 3.1 with the notch
 free.
 
@@ -226,47 +227,50 @@ table, in ns, for the three functional models. The AHB-Lite rows include
 ``hwdata[14]``, ``hwdata[15]``, ``hwdata[30]`` and ``hwdata[31]`` have no
 arc, and ``scan_en`` and ``test_mode`` are held.
 
-.. table:: Port budgets in function against the timing models, run 08
+.. table:: Port budgets in function against the timing models, run 10
 
    =================== ===== ====== ========= ====== ====== ====== ====== ====== ======
    ports               dir   clock  budget    slow          typ           fast
    ------------------- ----- ------ --------- ------------- ------------- -------------
    \                                          setup  hold   setup  hold   setup  hold
    =================== ===== ====== ========= ====== ====== ====== ====== ====== ======
-   ``adc*``            in    clk    0.0, 3.5  4.342  0.998  5.091  0.594  5.502  0.375
-   ``dly*``            in    clk    0.0, 5.5  1.885  1.044  2.794  0.628  3.296  0.410
-   ``psum_in*``        in    clk    0.0, 4.0  2.907  0.924  4.053  0.534  4.693  0.316
-   ``psum_out*``       out   clk    0.0, 4.0  4.490  0.404  4.944  0.227  5.201  0.130
-   ``rst_n``           in    clk    0.0, 5.0  3.538  1.082  3.987  0.644  4.247  0.391
-   ``scan_in[2:0]``    in    clk    0.0, 5.0  3.262  1.139  3.835  0.684  4.143  0.432
-   ``scan_in[3]``      in    hclk   0.0, 5.0  13.653 0.543  13.968 0.299  14.128 0.167
-   ``scan_out[2:0]``   out   clk    0.0, 5.0  3.516  0.558  3.980  0.310  4.236  0.179
-   ``scan_out[3]``     out   hclk   0.0, 5.0  13.319 0.911  13.756 0.506  14.010 0.297
-   AHB-Lite inputs     in    hclk   0.0, 9.0  6.331  0.534  7.897  0.288  8.805  0.160
-   AHB-Lite outputs    out   hclk   0.0, 9.0  9.174  0.574  9.634  0.328  9.897  0.196
+   ``adc*``            in    clk    0.0, 3.5  4.318  0.964  5.080  0.568  5.498  0.345
+   ``dly*``            in    clk    0.0, 5.5  2.047  0.942  2.897  0.564  3.358  0.366
+   ``psum_in*``        in    clk    0.0, 4.0  2.535  0.678  3.791  0.403  4.489  0.251
+   ``psum_out*``       out   clk    0.0, 4.0  4.530  0.409  4.972  0.230  5.225  0.133
+   ``rst_n``           in    clk    0.0, 5.0  3.504  1.115  3.966  0.665  4.232  0.405
+   ``scan_in[2:0]``    in    clk    0.0, 5.0  3.225  1.041  3.822  0.622  4.136  0.400
+   ``scan_in[3]``      in    hclk   0.0, 5.0  13.615 0.574  13.950 0.313  14.122 0.172
+   ``scan_out[2:0]``   out   clk    0.0, 5.0  3.337  0.654  3.860  0.370  4.166  0.221
+   ``scan_out[3]``     out   hclk   0.0, 5.0  13.456 0.798  13.833 0.445  14.054 0.261
+   AHB-Lite inputs     in    hclk   0.0, 9.0  6.273  0.539  7.916  0.313  8.828  0.176
+   AHB-Lite outputs    out   hclk   0.0, 9.0  9.171  0.583  9.630  0.332  9.893  0.196
    =================== ===== ====== ========= ====== ====== ====== ====== ====== ======
 
 In scan shift every port has a budget of 0.0 to 10.0 ns at a period of
 40 ns. The worst slack of each group is given in the following table, in
-ns. ``rst_n``, ``scan_en`` and ``test_mode`` are held.
+ns. ``rst_n`` and ``test_mode`` are held, and ``scan_en`` is timed against
+both clocks.
 
-.. table:: Port budgets in scan shift against the timing models, run 08
+.. table:: Port budgets in scan shift against the timing models, run 10
 
    =================== ===== ====== ====== ====== ====== ======
    ports               dir   clock  slow          fast
    ------------------- ----- ------ ------------- -------------
    \                                setup  hold   setup  hold
    =================== ===== ====== ====== ====== ====== ======
-   ``adc*``            in    clk    27.842 0.998  29.002 0.375
-   ``dly*``            in    clk    27.385 1.044  28.796 0.410
-   ``psum_in*``        in    clk    26.907 0.924  28.693 0.316
-   ``psum_out*``       out   clk    28.490 0.404  29.201 0.130
-   ``scan_in[2:0]``    in    clk    28.262 1.139  29.143 0.432
-   ``scan_in[3]``      in    hclk   28.653 0.543  29.128 0.167
-   ``scan_out[2:0]``   out   clk    28.516 0.558  29.236 0.179
-   ``scan_out[3]``     out   hclk   28.319 0.911  29.010 0.297
-   AHB-Lite inputs     in    hclk   25.331 0.534  27.805 0.160
-   AHB-Lite outputs    out   hclk   28.266 0.494  28.935 0.162
+   ``adc*``            in    clk    27.818 0.964  28.998 0.345
+   ``dly*``            in    clk    27.547 0.942  28.858 0.366
+   ``psum_in*``        in    clk    26.535 0.678  28.489 0.251
+   ``psum_out*``       out   clk    28.530 0.409  29.225 0.133
+   ``scan_en``         in    clk    22.258 1.895  27.083 0.628
+   ``scan_en``         in    hclk   24.822 2.302  27.721 0.792
+   ``scan_in[2:0]``    in    clk    28.225 1.041  29.136 0.400
+   ``scan_in[3]``      in    hclk   28.615 0.574  29.122 0.172
+   ``scan_out[2:0]``   out   clk    28.337 0.654  29.166 0.221
+   ``scan_out[3]``     out   hclk   28.456 0.798  29.054 0.261
+   AHB-Lite inputs     in    hclk   25.273 0.539  27.828 0.176
+   AHB-Lite outputs    out   hclk   28.262 0.502  28.931 0.162
    =================== ===== ====== ====== ====== ====== ======
 
 7 Scan chains
@@ -276,7 +280,7 @@ Every flip-flop of the slice is on one of four scan chains, given in the
 following table. Each chain ends on a flop with a reset, so that
 ``scan_out`` is known after reset in function too.
 
-.. table:: Scan chains, run 08
+.. table:: Scan chains, run 10
 
    ===== ======= ======= ================ =================
    chain clock   flops   input            output
@@ -311,19 +315,19 @@ sign-off run assumes horizontal TopMetal2 rails of each supply every 100 um
 from y = 50 um, which gives 480 ``VDD`` and 484 ``VSS`` feed points
 (``signoff/rxbf_slice.feeds.toml``, written by ``scripts/feed_points.tcl``).
 The die's grid must cross the straps at least as often. The figures of
-run 08 are given in the following table.
+run 10 are given in the following table.
 
-.. table:: Power and static drop, run 08
+.. table:: Power and static drop, run 10
 
    ========================================= =========================
    item                                      value
    ========================================= =========================
-   static drop, ``VDD``                      0.097% (1.17 mV)
+   static drop, ``VDD``                      0.095% (1.13 mV)
    static drop, ``VSS``                      0.091% (1.10 mV)
-   power on the workload, typical corner     53.7 mW
-   clock network                             21.5 mW
-   sequential cells                          16.5 mW
-   combinational cells                       10.1 mW
+   power on the workload, typical corner     54.3 mW
+   clock network                             22.3 mW
+   sequential cells                          16.7 mW
+   combinational cells                       9.7 mW
    SRAMs                                     5.6 mW
    leakage                                   0.02 mW
    ========================================= =========================
@@ -346,7 +350,7 @@ density on the whole die.
 -------
 
 The sign-off LVS compares the GDS with the netlist with supplies and is
-clean, with 192,664 instances, 79,829 nets and 709 ports. The four
+clean, with 192,553 instances, 77,491 nets and 709 ports. The four
 ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` SRAMs are black boxes, as the kit
 provides them, and the die's LVS must treat them the same way.
 
@@ -357,8 +361,8 @@ The slice's own antenna check is clean, but it cannot see the die's wire on
 a net that leaves the slice. Each signal pin of the LEF therefore carries
 the gate area (``ANTENNAGATEAREA``) and the diffusion area
 (``ANTENNADIFFAREA``) of the cells on its net inside the slice, summed from
-the cells' own LEF. Every input drives a delay cell or buffer, 59 input nets
-already carry an antenna diode, and every output is driven by a buffer or
-tie cell. The wire between the pin and those cells is not stated, so the
-die's check counts from the pin. The die checks and repairs these nets with
-its own wire, after placing and routing the slices.
+the cells' own LEF. Every input drives a delay cell or buffer, 59 input
+nets already carry an antenna diode (run 08), and every output is driven by
+a buffer or tie cell. The wire between the pin and those cells is not
+stated, so the die's check counts from the pin. The die checks and repairs
+these nets with its own wire, after placing and routing the slices.
