@@ -25,9 +25,12 @@ excluded. A dash marks a figure that the run did not reach.
    07  margins, clock split, ECO     GDS, sign-off        -0.464 -2.027 +0.084  0        9,697 63.4% routed            +1.883    +1.407
    08  scaled estimates, clean run   GDS, sign-off        +0.213 0.00   +0.090  0        0     63.4% routed            +1.669    +1.610
    09  scaled ECO; gate-grouped scan ECO, sign-off timing +0.218 0.00   +0.089  0        \-    63.4% routed            +1.693    +1.679
+   10  closing run, clean checkout   GDS, sign-off        +0.226 0.00   +0.091  0        0     57.2% routed            +1.653    +1.180
    === ============================= ==================== ====== ====== ======= ======== ===== ======================= ========= =========
 
-Run 09 is run 08's routed database through the new ECO and final stage, with
+Run 10 is the closing run, a whole ``make signoff`` from a clean checkout;
+its record run failed only ``rebuilt``, which the release run fixed (see its
+record). Run 09 is run 08's routed database through the new ECO and final stage, with
 sign-off's timing group alone (its DRC was not run), and a trial of
 gate-grouped chains and clustered clock gates to global route (see its
 record). Runs 06 to 08 give the sign-off command's figures, with extracted
@@ -48,5 +51,5 @@ extraction at sign-off's capacitance factor (x1.12); on the nominal extraction
 the script read +1.871 and +1.829 ns. Run 04 kept no database, so its loops
 were not measured (n/m).
 
-``placed.png`` is the unit map of the placed slice of run 08, drawn by ``scripts/layout_picture.tcl`` and
+``placed.png`` is the unit map of the placed slice of run 10, drawn by ``scripts/layout_picture.tcl`` and
 ``scripts/layout_picture.py`` (``make picture``).
