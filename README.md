@@ -10,70 +10,85 @@ configured over an AHB-Lite slave on a 50 MHz fabric clock.
 
 <img src="runs/placed.png" width="480" alt="Placed slice, coloured by unit">
 
-The picture shows the placed slice of run 08 (`W` = 12): the four SRAMs in
-two rows facing the logic band, the filters (red and pink), the lanes (blue
-and green) at their SRAMs, and the notch at the northeast corner.
-`runs/routed.png` shows the routed slice of the same run.
+The picture shows the placed slice of run 10, the closing run (`W` = 12): the
+four SRAMs in two rows facing the logic band, the filters (red and pink), the
+lanes (blue, cyan and the greens) at their SRAMs, and the notch at the
+northeast corner. `runs/routed.png` shows the routed slice of the same run.
 
-The slice is **not signed off**: the whole sign-off run of run 08, a clean
-checkout through `make signoff`, ends `SIGNOFF OPEN` with 29 checks passed
-and only the `sdc` check open, on the two port-budget items of
-`signoff/pending` (the specification's limits give `rst_n` and the scan
-ports no budget in function). Timing, DRC, LVS, routing, antennas, IR drop,
-power, electrical limits, clocks, equivalence and gate-level simulation pass,
-and so do the project's own checks.
+The slice is **signed off**: run 10, a whole `make signoff` from a clean
+checkout (empty `build/` and `HOME`, 8 threads, `RECORD=--record`), ended
+`SIGNOFF PASS`, and every project check passed (`runs/10_closing_run.rst`).
+Release 1.0 (commit `0d7fb24`) passed `signoff run --release` with nothing
+pending (`runs/11_release.rst`).
 
 ## Targets and results
 
 The following table gives each target of the specification against the
-latest measurement, with the run that made it (records in `runs/`). Run 08
-is a whole `make signoff` from a clean checkout.
+measurement of run 10 at commit `0364b2a` (records in `runs/`).
 
-| target | specification | measured | source |
+| target | specification | measured in run 10 | source |
 |---|---|---|---|
-| compute clock `clk` | 100 MHz at 1.08 V, 125 C | +0.213 ns setup slack at the slow corner, extracted (capacitance x1.12), 5% derate | run 08, sign-off `slack` |
-| fabric clock `hclk` | 50 MHz | met within the setup figure above | run 08, sign-off `slack` |
-| hold, both corners | no violation | +0.090 ns (fast corner, capacitance x0.88) | run 08, sign-off `slack` |
-| scan shift at 25 MHz | no violation | met (shift mode, both corners) | run 08, sign-off `slack` |
+| compute clock `clk` | 100 MHz at 1.08 V, 125 C | +0.226 ns setup slack at the slow corner, extracted (capacitance x1.12), 5% derate | sign-off `slack` |
+| fabric clock `hclk` | 50 MHz | met within the setup figure above | sign-off `slack` |
+| hold, both corners | no violation | +0.091 ns (fast corner, capacitance x0.88) | sign-off `slack` |
+| scan shift and capture at 25 MHz | no violation | +21.71 ns setup, +0.091 ns hold, `scan_en` free | sign-off `slack`, mode `shift` |
 | image of 128 x 512 pixels | at most 8,400 cycles | 8,383 cycles | bench `test=workload` (`bench_image_cycles`) |
 | partial sum in to out | at most 4 cycles | 3 cycles, every row | bench assertion, all runs |
-| filter loops | one cycle, no exception | +1.871 / +1.829 ns after routing | run 08, `scripts/loop_slack.tcl` |
-| outline | 1.6:1, notch 1/4 x 1/3 at NE | 2,503.68 x 1,564.92 um, notch from (1,877.28, 1,043.28) | run 08, `scripts/check_floorplan.tcl` |
-| starting utilization | 52% | 52.0% at synthesis; 63.4% routed, after the tree, hold and electrical repair | run 08, `scripts/check_floorplan.tcl` |
-| size | about 32,000 cells | 37,242 cells (Yosys trial, W = 12); 59,788 in the flow | runs 01 and 08 |
-| static IR drop | 1.5% per rail for the slice | 0.097% (1.17 mV), feeds at assumed TopMetal2 crossings | run 08, sign-off `ir` |
-| power on the workload | none given | 53.7 mW (clock 21.5 mW, SRAMs 5.6 mW) | run 08, sign-off `power` |
-| DRC and LVS | clean | 0 DRC violations (density not checked); LVS clean (SRAMs as the kit's black boxes) | run 08, sign-off `drc`, `lvs` |
+| filter loops | one cycle, no exception | +1.653 / +1.180 ns at the slow corner, no exception reaches them | `make loop-check` |
+| outline | 1.6:1, notch 1/4 x 1/3 at NE, at most 3,920,000 um2 | 2,503.68 x 1,564.92 um (3,918,059 um2), notch from (1,877.28, 1,043.28) | sign-off `goals`, `scripts/check_floorplan.tcl` |
+| starting utilization | 52% | 51.8% of the fixed L core; 57.2% placed and routed | `scripts/check_floorplan.tcl`, sign-off `placement` |
+| size | about 32,000 cells | 37,242 cells (Yosys trial, W = 12); 59,788 in the flow | runs 01 and 10 |
+| static IR drop | 1.5% per rail for the slice | 0.095%, feeds at assumed TopMetal2 crossings | sign-off `ir` |
+| power on the workload | none given | 54.3 mW (clock 22.3 mW) | sign-off `power` |
+| clock tree | none given | `clk` insertion 2.605 to 2.953 ns slow (0.347 spread), 1,706 hold buffers | `scripts/clock_report.tcl`, run 10 record |
+| DRC and LVS | clean | 0 DRC violations (density left to the die); LVS clean (SRAMs as the kit's black boxes) | sign-off `drc`, `lvs` |
+
+The impulse and full-scale step responses of both filter channels (bench
+runs `filter0` and `filter1`) are bit exact with the reference model on the
+RTL and, through sign-off's `gatesim`, on the synthesized and the final
+netlists.
 
 ## Status
 
 Closed: the specification (`doc/specification.rst`), the interface
 (`doc/interface.rst`), the review table (`doc/design_review.rst`), the
 bit-exact reference model and its cases, the full-size RTL at `W` = 12, the
-self-checking bench (eleven runs, all passing), mutants and line and branch
-coverage (sign-off bars met), the constraints of both modes, and the flow
-from synthesis to GDS with the floorplan, pins, macros, grid, scan chains,
-clock tree, repair and the ECO stage after routing.
+self-checking bench, mutants and line and branch coverage, the constraints of
+both modes, the flow from synthesis to GDS (fixed outline, pins, macros,
+grid, scan chains grouped by clock gate, clock tree, repair, the ECO stage),
+the hand-off views in `views/` and the integration notes
+(`doc/integration.rst`).
 
 RTL freeze is declared at commit `99312bf`, the last change to `rtl/`
-(`runs/rtl_freeze.rst`). From it on, CI runs coverage with the bench and the
-mutants, and an RTL change needs a reason from a report, a review finding or
-a failing test, named in its commit.
+(`runs/rtl_freeze.rst`). The outline is fixed at the freeze (specification,
+section 8.1).
 
 The design is flat (the SRAMs are its only hardened blocks), so its flat
 timing in the sign-off run is its sign-off timing.
 
-Open, each also in `signoff/pending` where the sign-off command judges it:
+Open and listed, none of them a sign-off item:
 
-- The specification's limits give `rst_n`, `scan_in` and `scan_out` no port
-  budget in function. The SDC budgets them on purpose (review case S2 for
-  `rst_n`; half a period for the scan ports, so that the flow repairs shift
-  hold with function), so the `sdc` check stays open on those two items.
-  This is a limit that misstates the requirements, not a miss of the design.
 - Four mutant survivors cannot be shown from the ports; `doc/verification.rst`
-  gives the reason for each (one is the underrun restart of review finding R11).
-- Weaknesses found by reasoning are listed in `doc/verification.rst` (among
-  them: no sign-off mode times a change of `scan_en`).
+  gives the reason for each.
+- Weaknesses found by reasoning are listed in `doc/verification.rst`, among
+  them that hold between `clk` and `hclk` is not timed in the `shift` mode,
+  so a capture cycle must pulse one clock at a time.
+- The flow times `scan_en` at the functional period, which sign-off does not,
+  so its own final report gives a second figure with `scan_en` held low; only
+  that one agrees with sign-off (run 10 record).
+
+## Release 1.0
+
+Release 1.0 is commit `0d7fb24`. It holds the frozen RTL, the constraints of
+both modes, the flow to GDS with its ECO stage, the hand-off views in
+`views/` (LEF with the L outline, timing models of both modes at the slow and
+fast corners, and function at the typical corner) and the integration notes.
+The release run, `make signoff RECORD=--release` in run 10's clean tree,
+gave `SIGNOFF PASS` with 32 checks passed: setup +0.226 ns (slow), hold
++0.091 ns (fast), 8,383 cycles an image, 54.3 mW, 0.095% drop, DRC and LVS
+clean, and the views rebuilt equal to the committed ones. Both filter loops
+are free of exceptions (+1.653 and +1.180 ns), and the impulse and step
+responses pass bit exact on the final netlist in sign-off's `gatesim`.
 
 ## Tools
 
@@ -106,6 +121,7 @@ floorplan check. Other targets:
 | `make finish` | the ECO stage, then the final database and GDS |
 | `make signoff` | flow to GDS, hand-off views, the whole `signoff run` and the project's checks (`RECORD=--record` writes `runs/signoff.csv`) |
 | `make checks` | the project's checks on the final database: floorplan, filter loops, scan shift, four-state reset, clock report, and the read-back of the hand-off views |
+| `make loop-check` | worst slack of each filter loop in both modes, with every exception of the mode listed |
 | `make views` | hand-off views into `build/views`: GDS, LEF with the L outline, Liberty per mode and corner, SPEF per corner, netlists, SDC, chain pin order (`make write-views` from the final database alone) |
 | `make read-views` | reads the views back in OpenROAD against the specification's port budgets |
 | `make update-views` | copies the LEF, the Liberty views and the chain pin order into `views/` and `doc/` |
