@@ -362,7 +362,7 @@ a net that leaves the slice. Each signal pin of the LEF therefore carries
 the gate area (``ANTENNAGATEAREA``) and the diffusion area
 (``ANTENNADIFFAREA``) of the cells on its net inside the slice, summed from
 the cells' own LEF. Every input drives a delay cell or buffer, 59 input
-nets already carry an antenna diode (run 08), and every output is driven by
+nets of 444 carry an antenna diode (run 10), and every output is driven by
 a buffer or tie cell. The wire between the pin and those cells is not
 stated, so the die's check counts from the pin. The die checks and repairs
 these nets with its own wire, after placing and routing the slices.

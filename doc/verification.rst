@@ -76,33 +76,6 @@ project. Each was seen to fail on a bad input, as the table states.
 
 .. table:: Project checks
 
-   script                          checks                                bad input that fails it
-   =============================== ===================================== ===============================
-   ``scripts/check_floorplan.tcl`` outline, notch, SRAM orientation and  one partial-sum pin moved by
-                                   halos, utilization, pin sides and     one pitch
-                                   order, layers, supply pins, chains    (``scripts/fault_moved_pin.tcl``)
-   ``scripts/loop_slack.tcl``      worst setup slack of each filter      a database without the loop
-                                   loop at the slow corner               registers
-   ``scripts/reset_xcheck.sh``     four-state simulation, no unknown     ``--selftest``: one reset
-                                   output after reset (Icarus)           removed from a copy of the RTL
-   ``scripts/scan_shift.sh``       every chain traced and shifted at     ``--selftest``: two scan
-                                   25 MHz                                inputs swapped in a copy
-   ``scripts/def_wires.py``        routed signal wires (read from a      ``tests/def_wires/``: a wire in
-                                   DEF by ``check_floorplan.tcl``) stay  the notch, one on TopMetal1, a
-                                   out of the notch and on Metal1 to     top via, and an unreadable
-                                   Metal5                                point (``make script-tests``)
-   ``scripts/clock_report.tcl``    insertion delay, spread and skew of   an unknown corner, a missing
-                                   each clock at one corner, on the      SPEF and an unreadable SPEF
-                                   final database and its SPEF           (run by hand on the tree's
-                                                                         database)
-   ``scripts/read_views.tcl``      hand-off views read back: pins of     a Liberty view cut short, one
-                                   LEF, netlist and timing model, the    with a port's arcs removed,
-                                   L outline and its free notch, port    and a missing view (run by
-                                   budgets against each model            hand on run 08's views)
-   ``scripts/lef_outline.py``      no pin, strap or obstruction of the   a supply strap drawn into the
-                                   abstract in the notch                 notch (run by hand)
-   =============================== ===================================== ===============================
-=======
    ================================= ===================================== ===============================
    script                            checks                                bad input that fails it
    ================================= ===================================== ===============================
