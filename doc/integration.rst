@@ -361,7 +361,7 @@ The slice's own antenna check is clean, but it cannot see the die's wire on
 a net that leaves the slice. Each signal pin of the LEF therefore carries
 the gate area (``ANTENNAGATEAREA``) and the diffusion area
 (``ANTENNADIFFAREA``) of the cells on its net inside the slice, summed from
-the cells' own LEF. Every input drives a delay cell or buffer, 59 input
+the cells' own LEF. Every input drives a delay cell or buffer, 56 input
 nets of 444 carry an antenna diode (run 10), and every output is driven by
 a buffer or tie cell. The wire between the pin and those cells is not
 stated, so the die's check counts from the pin. The die checks and repairs
