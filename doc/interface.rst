@@ -299,7 +299,21 @@ writing 1 and set again by their event.
    6     EMPTY1    W1C    a pass started with no complete record on channel 1
    8     RECORD0   R      channel 0's newest bank is complete
    9     RECORD1   R      channel 1's newest bank is complete
+   10    SAT0      W1C    a valid output sample of channel 0 was clamped by
+                          ``sat12`` (release 1.1)
+   11    SAT1      W1C    a valid output sample of channel 1 was clamped by
+                          ``sat12`` (release 1.1)
    ===== ========= ====== =====================================================
+
+Release 1.0 reads bits 10 and 11 as zero. In release 1.1, SATn is set in the
+cycle in which channel n's output stage takes a valid sample that ``sat12``
+clamps, so it is visible to a STATUS read one cycle later, together with that
+sample on the filter output. A clamp of ``w`` by ``sat16`` always clamps ``y``
+as well (``w`` = 32,767 gives 8,192 before ``sat12``), so the flag also
+reports every clamp of the filter state. Like the other W1C flags, SAT0 and
+SAT1 are cleared by the compute reset and by a write of 1, and not by
+CTRL.CLEAR. They tell the die that an ADC gain or a coefficient pair
+overdrives a filter.
 
 START starts a pass when none is active and is ignored during a pass. CLEAR
 clears both filters' state. STOP ends an active pass. A write with more than

@@ -525,3 +525,68 @@ The following table gives the budgets at the slow corner with 5% derate.
    hold at SRAM inputs            0.92 to 1.04 ns at the slow corner, 0.40 ns at the
                                   fast corner, met by hold buffering after the tree
    ============================== ===================================================
+
+11 Release 1.1
+==============
+
+11.1 Saturation flags
+---------------------
+
+Release 1.1 adds the sticky flags SAT0 and SAT1 to STATUS (bits 10 and 11),
+so that the die can see an ADC gain or a coefficient pair that overdrives a
+filter. The interface document, section 6, defines them. Each channel's
+output stage already forms the clamp condition of ``sat12`` for its output
+mux, and its valid bit enables the output register, so the flag's event is
+the AND of the two in the cycle that loads the output register. A clamp of
+``w`` by ``sat16`` always clamps ``y`` too, so the pole loop is not touched.
+Nothing else in the register map, the ports or the timing changes.
+
+Release 1.0's masks are partly committed when the change is made, so release
+1.1 is made as a functional ECO on release 1.0's final database. The 1.0 RTL,
+testbench and flow scripts stay as released. The RTL, model, case and
+testbench changes are one patch, which the build applies to a copy of the
+sources and synthesizes with the 1.0 settings. That netlist is the reference
+of the equivalence check on the ECO's final netlist.
+
+11.2 Cells and nets of the ECO
+------------------------------
+
+The ECO adds the following cells, and removes none. Every 1.0 cell keeps its
+place and size, and the new cells take free sites near their loads.
+
+.. table:: Cells of the ECO
+
+   ============================================ ============ =======
+   function                                     per channel  total
+   ============================================ ============ =======
+   flag register, scan flop with reset on clk   1            2
+   event: output valid and clamp                1            2
+   clear: STATUS write with data bit 10 or 11   1            2
+   next state: set, hold or clear               1            2
+   read: flag into ``ack_rdata`` bit 10 or 11   1            2
+   STATUS read decode                                        1
+   logic cells in all                                        11
+   ============================================ ============ =======
+
+The flag registers take their clock from a leaf of the ``clk`` tree that
+drives fewer than 8 sinks, the Liberty fanout limit, or from a copy of a leaf
+driver. Their reset and scan enable come from nets with spare fanout, or from
+a new buffer. With one copy of a clock driver, one buffer each for reset and
+scan enable, four hold buffers (two for each new scan link) and six antenna
+diodes, at most 24 cells are added.
+
+The change creates 11 nets (the two flag outputs and the nine outputs of the
+new logic cells) and changes the pins of 16 nets of release 1.0: the two valid
+bits, the two clamp conditions, the STATUS write strobe, write data bits 10
+and 11, the STATUS index and register decodes, the two old read-data inputs
+of ``ack_rdata`` bits 10 and 11, one clock leaf, the compute reset, the scan
+enable and the scan link that the two flags join. With a new net for each
+allowed buffer and hold buffer, at most 40 nets are routed again. Every other
+wire of release 1.0 is kept as it is.
+
+11.3 Scan
+---------
+
+The two flag registers join the compute chain that runs nearest to them, next
+to its nearest flop, so that chain grows by two. The integration notes give
+the chain lengths of both releases.
