@@ -305,15 +305,21 @@ writing 1 and set again by their event.
                           ``sat12`` (release 1.1)
    ===== ========= ====== =====================================================
 
-Release 1.0 reads bits 10 and 11 as zero. In release 1.1, SATn is set in the
-cycle in which channel n's output stage takes a valid sample that ``sat12``
-clamps, so it is visible to a STATUS read one cycle later, together with that
-sample on the filter output. A clamp of ``w`` by ``sat16`` always clamps ``y``
-as well (``w`` = 32,767 gives 8,192 before ``sat12``), so the flag also
-reports every clamp of the filter state. Like the other W1C flags, SAT0 and
-SAT1 are cleared by the compute reset and by a write of 1, and not by
-CTRL.CLEAR. They tell the die that an ADC gain or a coefficient pair
-overdrives a filter.
+Release 1.0 reads bits 10 and 11 as zero. In release 1.1, SATn is set by
+every valid output sample of channel n that ``sat12`` clamps, that is, where
+``floor((w + 2) / 4)`` lies outside -2,048 to 2,047 (``w`` of 8,190 or more,
+or -8,195 or less). Samples count whether a record stores them or not, and
+the active coefficient pair is zero until the first record start after
+reset. A sample that is clamped at ``adcN_data`` in cycle t sets the flag for
+reads served from cycle t + 4 on, and a write of 1 served in cycle t + 3 or
+earlier leaves it set. A clamp of ``w`` by ``sat16`` always clamps ``y`` as
+well (``w`` = 32,767 gives 8,192 before ``sat12``), so the flag also reports
+every clamp of the filter state. Like the other W1C flags, SAT0 and SAT1 are
+cleared by the compute reset and by a write of 1, and not by CTRL.CLEAR. They
+tell the die that an ADC gain or a coefficient pair overdrives a filter. To
+judge its images alone, the die keeps ``adcN_valid`` low outside its records
+or clears the flags after each record start. The slice holds no release
+number, so the die's own identification must tell the two releases apart.
 
 START starts a pass when none is active and is ignored during a pass. CLEAR
 clears both filters' state. STOP ends an active pass. A write with more than
@@ -434,6 +440,7 @@ following table.
    row with no pass                       ignored
    SRAM write and read on port A          the write wins; port A reads when free
    STATUS W1C and a flag event            flag stays set
+   STATUS read and a SAT event            the read sees the flag from cycle t + 4 (6)
    transfer while compute is in reset     ERROR
    compute reset during a transfer        ERROR, the transfer is not carried out later
    fabric reset during a transfer         transfer ended, a write done once or not at all

@@ -541,52 +541,73 @@ the AND of the two in the cycle that loads the output register. A clamp of
 ``w`` by ``sat16`` always clamps ``y`` too, so the pole loop is not touched.
 Nothing else in the register map, the ports or the timing changes.
 
-Release 1.0's masks are partly committed when the change is made, so release
-1.1 is made as a functional ECO on release 1.0's final database. The 1.0 RTL,
-testbench and flow scripts stay as released. The RTL, model, case and
-testbench changes are one patch, which the build applies to a copy of the
-sources and synthesizes with the 1.0 settings. That netlist is the reference
-of the equivalence check on the ECO's final netlist.
+Release 1.1 is made as a functional ECO on release 1.0's final database, so
+that release 1.0's placement, routing and timing stay as they were signed
+off. The new cells need their own shapes on every layer from Activ to
+Metal1, and their nets are routed on Metal2 to Metal5, so the change is not
+a metal-only one. The grid on TopMetal1 and TopMetal2 does not change. The
+1.0 RTL, testbench and flow scripts stay as released. The RTL, model, case
+and testbench changes are one patch, which the build applies to a copy of
+the sources and synthesizes with the 1.0 settings. That netlist is the
+reference of the equivalence check on the ECO's final netlist.
 
 11.2 Cells and nets of the ECO
 ------------------------------
 
-The ECO adds the following cells, and removes none. Every 1.0 cell keeps its
-place and size, and the new cells take free sites near their loads.
+The ECO adds the cells in the following table and removes none. Every 1.0
+cell keeps its place and size. The new cells take free sites near the 1.0
+cells they join, and the fill cells on those sites are replaced by shorter
+ones. The slice has no decap cells.
 
 .. table:: Cells of the ECO
 
-   ============================================ ============ =======
-   function                                     per channel  total
-   ============================================ ============ =======
-   flag register, scan flop with reset on clk   1            2
-   event: output valid and clamp                1            2
-   clear: STATUS write with data bit 10 or 11   1            2
-   next state: set, hold or clear               1            2
-   read: flag into ``ack_rdata`` bit 10 or 11   1            2
-   STATUS read decode                                        1
-   logic cells in all                                        11
-   ============================================ ============ =======
+   ============================================ ======== ======== =======
+   function                                     SAT0     SAT1     total
+   ============================================ ======== ======== =======
+   flag register, scan flop with reset on clk   1        1        2
+   clamp condition from the clamp terms         0        1        1
+   event: output valid and clamp                1        1        2
+   clear: STATUS write with data bit 10 or 11   1        1        2
+   next state: set, hold or clear               1        1        2
+   read: flag into ``ack_rdata`` bit 10 or 11   1        1        2
+   STATUS read decode                                             1
+   logic cells in all                                             12
+   ============================================ ======== ======== =======
 
-The flag registers take their clock from a leaf of the ``clk`` tree that
-drives fewer than 8 sinks, the Liberty fanout limit, or from a copy of a leaf
-driver. Their reset and scan enable come from nets with spare fanout, or from
-a new buffer. With one copy of a clock driver, one buffer each for reset and
-scan enable, four hold buffers (two for each new scan link) and six antenna
-diodes, at most 24 cells are added.
+Channel 0's output stage forms its clamp condition as one net. Channel 1's
+keeps the positive clamp and the complement of the negative clamp apart, so
+its event takes one more gate. Each tapped 1.0 net was checked against the
+RTL for all of its input values, and the sign-off equivalence check proves
+the flag registers against the patched RTL.
 
-The change creates 11 nets (the two flag outputs and the nine outputs of the
-new logic cells) and changes the pins of 16 nets of release 1.0: the two valid
-bits, the two clamp conditions, the STATUS write strobe, write data bits 10
-and 11, the STATUS index and register decodes, the two old read-data inputs
-of ``ack_rdata`` bits 10 and 11, one clock leaf, the compute reset, the scan
-enable and the scan link that the two flags join. With a new net for each
-allowed buffer and hold buffer, at most 40 nets are routed again. Every other
-wire of release 1.0 is kept as it is.
+The event gates stand at the filters' output stages and drive the event net
+to the flags, so that only the two event nets cross the core. Channel 0's is
+about 700 um long, and its gate has twice the drive of the other new gates.
+The flags, clear, next-state and read gates stand with the STATUS registers.
+
+The flag registers take their clock from one leaf of the ungated ``clk``
+tree that drives at most 6 registers, so that it drives at most 8 with the
+flags, the Liberty fanout limit. Their reset and scan enable come from nets of
+the 1.0 trees with room for two more loads. Where no such leaf or net lies
+within reach, a copy of its driver or a buffer is added. With one clock
+driver copy, two buffers for reset and scan enable, two repeaters on the
+event nets, four hold buffers and four antenna diodes, at most 25 cells are
+added.
+
+The change creates 12 nets (the two flag outputs and the ten outputs of the
+new gates) and changes the pins of 16 nets of release 1.0: the two valid
+bits, the three clamp nets, the STATUS write strobe, write data bits 10 and
+11, the STATUS index and register decodes, the two old read-data inputs of
+``ack_rdata`` bits 10 and 11, the clock leaf, the compute reset, the scan
+enable and the scan link that the two flags join. These 28 nets are routed
+again, with every other 1.0 wire held. With one more net for each allowed
+driver copy, buffer, repeater and hold buffer, at most 40 nets are routed
+again.
 
 11.3 Scan
 ---------
 
-The two flag registers join the compute chain that runs nearest to them, next
-to its nearest flop, so that chain grows by two. The integration notes give
-the chain lengths of both releases.
+The two flag registers join the compute chain whose link runs nearest to
+them, between two registers of that link, so that chain grows by two and no
+chain end moves. The integration notes give the chain lengths of both
+releases, and the die must regenerate its scan patterns for release 1.1.

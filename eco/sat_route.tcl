@@ -1,0 +1,132 @@
+# ==========================================================================
+# sat_route.tcl: route the nets of the flag cells, 1.0 wires held
+# ==========================================================================
+
+read_db $::env(SAT_START)
+set block [ord::get_db_block]
+
+# ==========================================================================
+# Nets of the new cells
+# ==========================================================================
+
+set changed [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match sat_* $name] && ![string match {u_config_regs.sat_flags*} $name]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set changed [$net getName] $net
+        }
+    }
+}
+puts "SAT: [dict size $changed] nets to route"
+
+# Signature of every held wire, to show afterwards that none moved
+proc wire_signature {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return none
+    }
+    return "[$wire getLength] [$wire count]"
+}
+
+set held [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[dict exists $changed [$net getName]]} continue
+    dict set held [$net getName] [wire_signature $net]
+}
+
+# ==========================================================================
+# Clock rules taken off while routing
+# ==========================================================================
+
+# Read back from the database, the tree's wires break their own double
+# spacing against the rails and their neighbours at 1,194 places, which the
+# router then tries to mend by rerouting the tree. The rules are taken off
+# for the route, so that the held wires are checked at the layers' own
+# spacing as sign-off's deck checks them, and put back afterwards.
+set rules [dict create]
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        dict set rules [$net getName] $rule
+        $net setNonDefaultRule NULL
+    }
+}
+puts "SAT: rules taken off [dict size $rules] clock nets"
+
+# ==========================================================================
+# Global route: guides for the changed nets only
+# ==========================================================================
+
+dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+
+set_routing_layers -signal Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -verbose
+
+set guided 0
+foreach net [$block getNets] {
+    if {[dict exists $changed [$net getName]]} {
+        incr guided
+    } else {
+        $net clearGuides
+    }
+}
+puts "SAT: guides kept on $guided nets"
+
+# ==========================================================================
+# Detailed route
+# ==========================================================================
+
+detailed_route -output_drc $::env(SAT_REPORTS)/sat_route_drc.rpt -verbose 1
+
+for {set round 0} {$round < 4} {incr round} {
+    if {![check_antennas]} {
+        break
+    }
+    repair_antennas
+    detailed_route -output_drc $::env(SAT_REPORTS)/sat_route_drc.rpt -verbose 1
+}
+check_antennas -report_file $::env(SAT_REPORTS)/sat_antennas.log
+
+dict for {name rule} $rules {
+    [$block findNet $name] setNonDefaultRule $rule
+}
+
+# ==========================================================================
+# Held wires
+# ==========================================================================
+
+set moved {}
+dict for {name signature} $held {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [wire_signature $net] ne $signature} {
+        lappend moved $name
+    }
+}
+puts "SAT: [llength $moved] held nets changed their wires: [lrange $moved 0 19]"
+
+set unrouted 0
+dict for {name net} $changed {
+    if {[$net getWire] eq "NULL"} {
+        puts "SAT: $name has no wire"
+        incr unrouted
+    }
+}
+if {$unrouted > 0} {
+    error "SAT: $unrouted nets left unrouted"
+}
+
+global_connect
+write_db $::env(SAT_OUT)
