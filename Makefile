@@ -40,6 +40,7 @@ mutants:
 # --------------------------------------------------------------------------
 
 include flow/flow.mk
+include eco/sat.mk
 
 early: place
 	signoff run $(CONFIG) --early $(FLOW_PLACED_ODB) --out build/signoff/early
@@ -55,8 +56,11 @@ floorplan-check: place
 # them side by side
 ci: ci-function ci-layout
 
-ci-function: model-test script-tests
-	$(MAKE) function
+# Release 1.1's bench runs beside the function checks of release 1.0
+ci-function: model-test script-tests sat-src
+	$(MAKE) function & function=$$!; \
+	$(MAKE) sat-bench; sat=$$?; \
+	wait $$function && exit $$sat
 
 # The project's own checks on bad inputs that must fail them
 script-tests:
