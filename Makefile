@@ -41,6 +41,7 @@ mutants:
 
 include flow/flow.mk
 include eco/sat.mk
+include eco/sat_layout.mk
 
 early: place
 	signoff run $(CONFIG) --early $(FLOW_PLACED_ODB) --out build/signoff/early
@@ -76,31 +77,45 @@ ci-layout:
 # --------------------------------------------------------------------------
 
 # Every check runs, and the target fails at the end if any of them failed.
-# RECORD=--record writes the run's figures to runs/signoff.csv.
+# RECORD=--record writes the run's figures to runs/signoff.csv. Release 1.0
+# and its ECO, release 1.1, are signed off one after the other, while the
+# project's own checks run on both final databases.
 RECORD ?=
 
-signoff: views
+signoff: views sat-views sat-synth
 	mkdir -p build/checks
 	status=0; \
-	$(MAKE) --no-print-directory checks > build/checks/checks.log 2>&1 & checks=$$!; \
+	{ $(MAKE) --no-print-directory checks > build/checks/checks.log 2>&1; \
+	  echo $$? > build/checks/checks.status; \
+	  $(MAKE) --no-print-directory checks CHECK_RESULTS=$(SAT_RESULTS) CHECK_VIEWS=$(SAT_VIEW_DIR) \
+	      CHECK_CONFIG=$(SAT_CONFIG) > build/checks/checks_sat.log 2>&1; \
+	  echo $$? > build/checks/checks_sat.status; } & checks=$$!; \
 	signoff run $(CONFIG) -j $(THREADS) $(RECORD) --out build/signoff/$(DESIGN) || status=1; \
-	wait $$checks || status=1; \
-	cat build/checks/checks.log; \
+	signoff run $(SAT_CONFIG) -j $(THREADS) $(RECORD) --out build/signoff/$(DESIGN)_sat || status=1; \
+	wait $$checks; \
+	echo "== project checks, release 1.0"; cat build/checks/checks.log; \
+	echo "== project checks, release 1.1"; cat build/checks/checks_sat.log; \
+	grep -qx 0 build/checks/checks.status || status=1; \
+	grep -qx 0 build/checks/checks_sat.status || status=1; \
 	exit $$status
 
-# The project's own checks on the final database, its netlist and the
+# The project's own checks on a final database, its netlist and its
 # hand-off views, each run even when another fails
+CHECK_RESULTS ?= $(FLOW_FINAL_RESULTS)
+CHECK_VIEWS   ?= $(VIEW_DIR)
+CHECK_CONFIG  ?= $(CONFIG)
+
 checks:
 	status=0; \
-	FLOORPLAN_ODB=$(FLOW_FINAL_ODB) openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl || status=1; \
-	$(MAKE) --no-print-directory loop-check || status=1; \
-	bash scripts/scan_shift.sh $(FLOW_FINAL_RESULTS)/6_final.v || status=1; \
-	bash scripts/reset_xcheck.sh $(FLOW_FINAL_RESULTS)/6_final.v || status=1; \
+	FLOORPLAN_ODB=$(CHECK_RESULTS)/6_final.odb openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) --no-print-directory loop-check CHECK_RESULTS=$(CHECK_RESULTS) || status=1; \
+	bash scripts/scan_shift.sh $(CHECK_RESULTS)/6_final.v || status=1; \
+	bash scripts/reset_xcheck.sh $(CHECK_RESULTS)/6_final.v || status=1; \
 	for corner in slow fast; do \
-	    CLOCK_CORNER=$$corner CLOCK_ODB=$(FLOW_FINAL_ODB) CLOCK_SPEF=$(FLOW_FINAL_RESULTS)/6_final_$$corner.spef \
+	    CLOCK_CORNER=$$corner CLOCK_ODB=$(CHECK_RESULTS)/6_final.odb CLOCK_SPEF=$(CHECK_RESULTS)/6_final_$$corner.spef \
 	        openroad -exit -no_init -threads 1 scripts/clock_report.tcl || status=1; \
 	done; \
-	$(MAKE) --no-print-directory read-views || status=1; \
+	$(MAKE) --no-print-directory read-views VIEW_DIR=$(CHECK_VIEWS) CONFIG=$(CHECK_CONFIG) || status=1; \
 	if [ $$status -ne 0 ]; then echo "checks: at least one project check failed"; fi; \
 	exit $$status
 
@@ -109,7 +124,7 @@ checks:
 loop-check:
 	status=0; \
 	for mode in func shift; do \
-	    LOOP_MODE=$$mode LOOP_DESIGN=$(FLOW_FINAL_ODB) LOOP_SPEF=$(FLOW_FINAL_RESULTS)/6_final_slow.spef \
+	    LOOP_MODE=$$mode LOOP_DESIGN=$(CHECK_RESULTS)/6_final.odb LOOP_SPEF=$(CHECK_RESULTS)/6_final_slow.spef \
 	        openroad -exit -no_init -threads 1 scripts/loop_slack.tcl || status=1; \
 	done; \
 	exit $$status

@@ -13,7 +13,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and whose task was to break it with worked cases.
 A second review of the plan added S1 and S2. A review of release 1.1's
 change, by a reviewer who had only the requirements and the changed
-specification, added V1 onward. Each finding below gives the failing case, its
+specification, added V1 onward, and the review of the ECO's plan added E1
+to E5. Each finding below gives the failing case, its
 severity, the fix in the specification, and the bench run or flow run that
 covers it. Bench runs are named by their ``+test`` argument.
 
@@ -151,6 +152,31 @@ covers it. Bench runs are named by their ``+test`` argument.
      - Release 1.0 reads bits 10 and 11 as zero and the slice has no release field, so software cannot tell a 1.0 slice that overdrives a filter from a 1.1 slice that does not.
      - The specification states that the slice carries no release identifier and that the die's own identification tells software whether SAT0 and SAT1 are implemented. A release field is left out because it would change the register map.
      - to be named
+   * - E1
+     - serious
+     - A flag taken from the pole loop's overflow select would add a port to the loop and flops on the loop clock, and would copy the carry-save tree into the ECO.
+     - The flag is taken from the clamp of ``y`` at the output stage. A clamp of ``w`` by ``sat16`` always clamps ``y``, so the output stage sees every clamp of the state, and ``hpf_pole_loop`` is not touched.
+     - ``saturation`` on the patched copy, sign-off ``equiv`` of release 1.1
+   * - E2
+     - serious
+     - Routing the touched nets alone on the routed 1.0 database stopped with DRT-1010 on the router's own wires at SRAM and port pins (run 07), which is why the 1.0 ECO stage reroutes every net.
+     - The cause is found before the ECO's route, and the changed nets are routed with every other 1.0 wire held. Sign-off's ``frozen`` check counts the nets rerouted against the specification's budget.
+     - run 12, sign-off ``frozen`` and ``goals`` of release 1.1
+   * - E3
+     - minor
+     - A clock leaf that already drives 8 sinks cannot take the two new flops, because of the fanout limit of 8.
+     - The ECO takes the nearest ungated leaf with at most 6 sinks, and stops on any net that would pass the limit.
+     - run 12, sign-off ``electrical`` of release 1.1
+   * - E4
+     - minor
+     - Sweeping the old read-data cones of ``ack_rdata[10]`` and ``[11]`` removes 1.0 cells, which the placement part of the ``frozen`` check counts.
+     - Each flag joins its read-data bit through a new gate, and the old cone stays as it is.
+     - sign-off ``frozen`` of release 1.1
+   * - E5
+     - minor
+     - Views of the ECO written into the 1.0 views folder, or a reuse of the flow variant ``eco``, break release 1.0's ``rebuilt`` check.
+     - The ECO runs in its own build folder and flow variant (``sat``), and its views are written to and committed in a folder of their own.
+     - sign-off ``rebuilt`` of both releases
 
 2 Open points
 =============

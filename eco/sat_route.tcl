@@ -58,45 +58,86 @@ foreach net [$block getNets] {
 puts "SAT: rules taken off [dict size $rules] clock nets"
 
 # ==========================================================================
-# Global route: guides for the changed nets only
+# Route: guides for the changed nets only
 # ==========================================================================
-
-dict for {name net} $changed {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
 
 set_routing_layers -signal Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-global_route -verbose
 
-set guided 0
-foreach net [$block getNets] {
-    if {[dict exists $changed [$net getName]]} {
-        incr guided
-    } else {
-        $net clearGuides
+# Held nets named in the router's violations
+proc blocking_nets {report} {
+    global changed
+    set found [dict create]
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {![regexp {^\s*srcs:} $line]} continue
+        foreach source [lrange $line 1 end] {
+            if {![regexp {^net:(.*)$} $source -> name]} continue
+            set name [string map {\\ {}} $name]
+            set net [[ord::get_db_block] findNet $name]
+            if {$net eq "NULL"} {
+                set net [[ord::get_db_block] findNet [string map {[ \\[ ] \\]} $name]]
+            }
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {![dict exists $changed [$net getName]]} {
+                dict set found [$net getName] $net
+            }
+        }
+    }
+    close $file
+    return $found
+}
+
+# Each round routes the changed nets. A held wire that blocks a new pin or
+# a changed net's only path is named in the router's violations, and that
+# net joins the changed ones in the next round.
+set report $::env(SAT_REPORTS)/sat_route_drc.rpt
+for {set round 1} {$round <= 3} {incr round} {
+    dict for {name net} $changed {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -verbose
+    set guided 0
+    foreach net [$block getNets] {
+        if {[dict exists $changed [$net getName]]} {
+            incr guided
+        } else {
+            $net clearGuides
+        }
+    }
+    puts "SAT: round $round, guides on $guided nets"
+
+    file delete -force $report
+    detailed_route -output_drc $report -verbose 1 -droute_end_iter 8
+    if {![file exists $report]} {
+        error "SAT: the router wrote no violation report"
+    }
+    set violations [llength [regexp -all -inline -line {^\s*violation type} [read [set file [open $report]]]]]
+    close $file
+    set blockers [blocking_nets $report]
+    puts "SAT: round $round, $violations violations, [dict size $blockers] held nets among them: [dict keys $blockers]"
+    if {$violations == 0} break
+    set changed [dict merge $changed $blockers]
+    foreach name [dict keys $blockers] {
+        dict unset held $name
     }
 }
-puts "SAT: guides kept on $guided nets"
-
-# ==========================================================================
-# Detailed route
-# ==========================================================================
-
-detailed_route -output_drc $::env(SAT_REPORTS)/sat_route_drc.rpt -verbose 1
+if {$violations > 0} {
+    error "SAT: $violations violations left after three rounds"
+}
 
 for {set round 0} {$round < 4} {incr round} {
     if {![check_antennas]} {
         break
     }
     repair_antennas
-    detailed_route -output_drc $::env(SAT_REPORTS)/sat_route_drc.rpt -verbose 1
+    detailed_route -output_drc $report -verbose 1 -droute_end_iter 8
 }
 check_antennas -report_file $::env(SAT_REPORTS)/sat_antennas.log
 
