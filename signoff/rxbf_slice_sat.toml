@@ -10,6 +10,8 @@ patience = 4
 # Sources and netlist of the patched copy (make sat-src sat-synth)
 [files]
 synth = "build/sat/flow/results/ihp-sg13g2/rxbf_slice/base/1_2_yosys.v"
+odb   = "build/sat/flow/results/ihp-sg13g2/rxbf_slice/sat/6_final.odb"
+gds   = "build/sat/flow/results/ihp-sg13g2/rxbf_slice/sat/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
@@ -70,14 +72,38 @@ names  = ["htrans[0]", "hwdata[14]", "hwdata[15]", "hwdata[30]", "hwdata[31]"]
 reason = "the slave treats SEQ as NONSEQ and IDLE as BUSY, and no register of the map has a field in write bits 14, 15, 30 or 31"
 
 # ==========================================================================
-# Layout of the ECO, not yet built
+# ECO on release 1.0's final database
 # ==========================================================================
 
-# These entries follow the ECO on release 1.0's final database and are
-# added when that database exists. None of them has a value yet.
-#
-# [files] odb and gds    the ECO's final database and GDS
-# [frozen]               release 1.0's cells and wires that the ECO keeps
-# [[goal]]               the ECO's own targets (added cells and rerouted nets)
-# [[rebuilt]]            hand-off views of release 1.1
-# [[fault]]              faults of the project checks that read a layout
+# Release 1.0's final database is the start. The ECO only adds cells,
+# which none of the kept items counts as a change, so no name is excepted:
+# the cells added stand in the figures and the budget below.
+[frozen]
+start  = "build/flow/results/ihp-sg13g2/rxbf_slice/eco/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "release 1.1 adds the flag registers and gates of eco/sat_cells.tcl to release 1.0's final database"
+
+# Figures of the specification's ECO budget
+[[goal]]
+figure = "cells_added"
+max    = 25
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 40
+
+# ==========================================================================
+# Hand-off views of release 1.1
+# ==========================================================================
+
+[[rebuilt]]
+committed = "views_sat/rxbf_slice.lef"
+built     = "build/views_sat/rxbf_slice.lef"
+
+[[rebuilt]]
+committed = "views_sat/rxbf_slice_*.lib"
+built     = "build/views_sat/rxbf_slice_*.lib"
+
+[[rebuilt]]
+committed = "views_sat/chain_pins.rst"
+built     = "build/views_sat/chain_pins.rst"
