@@ -142,3 +142,106 @@ of them by the worst hold path through its first buffer.
 * The ECO stage repairs on extracted parasitics, but the nets that it creates
   have none (OpenROAD's EST-0027), so its new buffers are sized on pin loads
   alone; the sign-off run after it is the figure that counts.
+
+5 Release 1.1
+=============
+
+Release 1.1 adds the saturation flags SAT0 and SAT1 (interface document,
+section 6). Its RTL, model, case and testbench changes form one patch,
+``eco/sat.patch``, which ``make sat-src`` applies to a copy of the release 1.0
+sources in ``build/sat/src``, so the 1.0 files stay as released. The copy is
+judged by ``signoff/rxbf_slice_sat.toml`` under the limits of release 1.0
+(``make sat-bench``, ``make sat-function``). The sign-off command takes the
+paths of a design JSON from the project root, so the copy's ``design.json``
+names its files under ``build/sat/src``. The testbench looks for its cases
+beside its own source file, so the copy plays its own cases.
+
+5.1 Model and cases
+-------------------
+
+The model sets SATn when a valid sample of channel n leaves the filter
+clamped by ``sat12``, whether a record stores it or not. It applies AHB
+transfers between two cycles without their latency, so it treats a STATUS
+access within 8 cycles after a clamped sample as unspecified, and no case
+holds one. The final STATUS read of every case now covers bits 10 and 11
+with the model's value, and the write that follows clears them with the
+other flags. The cases that clamp are filter0 and empty on channel 0, and
+filter1, coefswap, window and gap on channel 1. The workload clamps no
+sample (the generator fails if it does), so its final read checks that both
+flags are clear.
+
+The new case ``saturation`` captures records whose pole pairs ring past both
+rails on both channels and reads channel 0's back. Before the pass it checks
+that CTRL.CLEAR and writes of other bits keep both flags and that a write of
+1 clears each flag alone. During the pass channel 1 clamps again outside a
+record, so the final read holds SAT1 alone.
+
+5.2 Bench run
+-------------
+
+The release 1.0 runs are kept. STATUS checks that follow random samples in
+``ahb`` and ``reset_compute`` leave bits 10 and 11 out, because such samples
+may clamp. The write of all ones in ``ahb`` still checks them cleared.
+
+The new run, ``+test=saturation``, plays the ``saturation`` case and then,
+from reset, makes the checks of the following table. Every STATUS read is
+compared in all 32 bits.
+
+.. table:: Checks of +test=saturation
+
+   ========================== =============================================================
+   check                      stimulus
+   ========================== =============================================================
+   no flag at the rails       a1 = -2 and a2 = 1, which pass the input through, and
+                              samples of 2,047 and -2,048
+   each channel at each rail  a1 = -2 alone and a step of 300 or -300, clamped through
+                              ``sat16``
+   flag held                  100 cycles without samples
+   flag kept                  CTRL.CLEAR written with bits 10 and 11 set, a STATUS write
+                              of every other bit, an ELEM write
+   flag cleared               a write of 1, to each flag alone
+   W1C against one clamp      a1 = a2 = 0 and a full-scale sample, which clamps the
+                              next output alone, at 32 offsets from the write
+   W1C during clamps          a clamp in every cycle of the write
+   fabric reset               flags kept, STATUS read in the first ``hclk`` cycle after
+                              ``hresetn`` rises
+   compute reset              flags cleared, STATUS read back to back from the reset on
+   samples after ``rst_n``    a clamp from samples taken from cycle t + 2, none from the
+                              sample in cycle t + 1
+   ========================== =============================================================
+
+The compute cycle in which a write takes effect cannot be seen at the ports,
+so the sweep checks that the outcome changes once, from cleared to set, and
+at the same offset on both channels (offset 9). A flag in which the clear
+wins over an event in the cycle of the write would give the same sweep one
+offset later, so the bench cannot tell the two apart.
+
+5.3 Results
+-----------
+
+The following figures were given by ``signoff run
+signoff/rxbf_slice_sat.toml --only lock,design,bench,mutants,coverage -j 4``
+(``make sat-function``) on the copy made from commit ``74cae9b``.
+
+.. table:: Function results of release 1.1
+
+   ======================= ================== ==================
+   item                    release 1.0        release 1.1
+   ======================= ================== ==================
+   bench runs passed       11 of 11           12 of 12
+   mutants, all modules    28 of 30           28 of 30
+   mutants, control logic  18 of 20           18 of 20
+   lines covered           759 of 759         762 of 762
+   branches covered        282 of 283         284 of 285
+   cells after synthesis   59,792             59,868
+   flip-flops              7,209              7,211
+   ======================= ================== ==================
+
+The survivors are the four of section 2, with the same reasons. The draw
+holds no mutant of the flag logic. The branch not reached is the
+``test_mode`` arm of the reset synchronizer, as in release 1.0. Both cell
+counts come from the same synthesis command, and the patched netlist
+(``make sat-synth``) holds the flag registers ``u_config_regs.sat_flags[0]``
+and ``[1]``. The other 74 cells are a change of ABC's mapping, which also
+moves modules that the patch does not touch (each echo lane by about 40
+cells), so the synthesized count does not measure the ECO.

@@ -106,7 +106,8 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the reference model's unit tests, the tests of the project's wire
 reader on good and bad DEFs, the bench, the mutants and coverage through
-`signoff run --only lock,design,bench,mutants,coverage`, the flow through
+`signoff run --only lock,design,bench,mutants,coverage`, the bench of
+release 1.1's patched copy, the flow through
 global placement, `signoff run --early` on the placed database, and the
 floorplan check. Other targets:
 
@@ -126,5 +127,7 @@ floorplan check. Other targets:
 | `make read-views` | reads the views back in OpenROAD against the specification's port budgets |
 | `make update-views` | copies the LEF, the Liberty views and the chain pin order into `views/` and `doc/` |
 | `make picture` | unit map of the placed slice into `runs/placed.png` |
+| `make sat-src sat-synth` | release 1.1: `eco/sat.patch` applied to a copy of the sources in `build/sat/src`, synthesized with the 1.0 settings |
+| `make sat-bench`, `make sat-function` | bench runs, and bench runs with mutants and coverage, of that copy (`signoff/rxbf_slice_sat.toml`) |
 
 Build products go to `build/`, which is not part of the repository.
