@@ -295,19 +295,6 @@ set flag_place(0) [centroid [list [center [$block findInst sat_keep0_gate]] [cen
 set flag_place(1) [centroid [list [center [$block findInst sat_keep1_gate]] [center [$block findInst sat_rdata11_gate]]]]
 set flags_place [centroid [list $flag_place(0) $flag_place(1)]]
 
-set clock_net [nearest_spare [ungated_leaves] $flags_place 2]
-set reset_net [nearest_spare [buffer_tree [pin_net $reference RESET_B]] $flags_place 2]
-set enable_net [nearest_spare [buffer_tree [pin_net $reference SCE]] $flags_place 2]
-foreach kind {clock reset enable} {
-    if {[set ${kind}_net] eq ""} {
-        error "SAT: no $kind net with room for two flag registers"
-    }
-    set net [set ${kind}_net]
-    set place [center [[driver $net] getInst]]
-    puts [format "SAT: %-6s %-40s fanout %d, driver at %8.2f %8.2f" $kind [$net getName] [fanout $net] \
-        [expr {[lindex $place 0] / 1000.0}] [expr {[lindex $place 1] / 1000.0}]]
-}
-
 # ==========================================================================
 # Scan: the two flags join the nearest compute chain
 # ==========================================================================
@@ -366,7 +353,7 @@ set link_net [pin_net $link_from Q]
 foreach channel {0 1} {
     set scan_in [expr {$channel == 0 ? $link_net : $flag_net(0)}]
     set register [new_cell sg13g2_sdfrbp_1 "u_config_regs.sat_flags\\\[$channel\\\]\$_DFF_PN0_" \
-        [list D $next_net($channel) CLK $clock_net RESET_B $reset_net SCE $enable_net SCD $scan_in Q $flag_net($channel)]]
+        [list D $next_net($channel) SCD $scan_in Q $flag_net($channel)]]
     place_at $register $flag_place($channel)
 }
 [$link_to findITerm SCD] connect $flag_net(1)
@@ -385,8 +372,154 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
+# A new cell next to a 1.0 cell, in its row or in the rows above and below,
+# meets pins whose routed access it cannot share: abutted or stacked on
+# 1.0 cells, the new pins kept 10 to 16 shorts through three routing rounds
+# (run 12). Each new cell therefore goes to the nearest gap that is free in
+# its own row and in both neighbouring rows, two sites wider on either side.
 remove_fillers
+
+set row_height 0
+set site_width 0
+set row_spans [dict create]
+set row_orient [dict create]
+foreach row [$block getRows] {
+    set site [$row getSite]
+    set row_height [$site getHeight]
+    set site_width [$site getWidth]
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+    dict set row_orient [$box yMin] [$row getOrient]
+}
+
+set occupied [dict create]
+proc occupy {box} {
+    global occupied row_height
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+        dict lappend occupied $y [list [$box xMin] [$box xMax]]
+    }
+}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $new_cells $inst] >= 0} continue
+    occupy [$inst getBBox]
+}
+foreach blockage [$block getBlockages] {
+    occupy [$blockage getBBox]
+}
+
+# Metal2 of the 1.0 wires over each row, from eco/wire_map.py. A new pin
+# under a held Metal2 wire has no access that the router can use, so the
+# cell's own row must be free of them as well.
+set wired [dict create]
+set file [open $::env(SAT_WIRES)]
+while {[gets $file line] >= 0} {
+    lassign $line y low high
+    dict lappend wired $y [list $low $high]
+}
+close $file
+
+# Free intervals of a row span once the cells of rows y - 1 to y + 1, shrunk
+# by the padding, and the Metal2 wires of row y are taken out
+proc free_gaps {y span pad} {
+    global occupied wired row_height
+    set taken {}
+    foreach row_y [list [expr {$y - $row_height}] $y [expr {$y + $row_height}]] {
+        if {[dict exists $occupied $row_y]} {
+            foreach interval [dict get $occupied $row_y] {
+                lappend taken [list [expr {[lindex $interval 0] - $pad}] [expr {[lindex $interval 1] + $pad}]]
+            }
+        }
+    }
+    if {[dict exists $wired $y]} {
+        lappend taken {*}[dict get $wired $y]
+    }
+    set taken [lsort -integer -index 0 $taken]
+    set gaps {}
+    lassign $span start end
+    set start [expr {$start + $pad}]
+    set end [expr {$end - $pad}]
+    foreach interval $taken {
+        lassign $interval low high
+        if {$high <= $start} continue
+        if {$low >= $end} break
+        if {$low > $start} {
+            lappend gaps [list $start $low]
+        }
+        set start [expr {max($start, $high)}]
+    }
+    if {$end > $start} {
+        lappend gaps [list $start $end]
+    }
+    return $gaps
+}
+
+proc free_place {inst target} {
+    global row_spans row_height site_width
+    set width [[$inst getMaster] getWidth]
+    set pad [expr {2 * $site_width}]
+    lassign $target target_x target_y
+    set best ""
+    set best_cost 0
+    foreach y [lsort -integer [dict keys $row_spans]] {
+        set dy [expr {abs($y - $target_y)}]
+        if {$best ne "" && $dy >= $best_cost} continue
+        foreach span [dict get $row_spans $y] {
+            foreach gap [free_gaps $y $span $pad] {
+                lassign $gap low high
+                if {$high - $low < $width} continue
+                set x [expr {min(max($target_x - $width / 2, $low), $high - $width)}]
+                set origin [lindex $span 0]
+                set x [expr {$origin + (($x - $origin + $site_width - 1) / $site_width) * $site_width}]
+                if {$x + $width > $high} {
+                    set x [expr {$x - $site_width}]
+                }
+                if {$x < $low} continue
+                set cost [expr {abs($x + $width / 2 - $target_x) + $dy}]
+                if {$best eq "" || $cost < $best_cost} {
+                    set best [list $x $y]
+                    set best_cost $cost
+                }
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "SAT: no free gap for [$inst getName]"
+    }
+    return $best
+}
+
+foreach inst $new_cells {
+    lassign [center $inst] x y
+    set point [free_place $inst [list $x $y]]
+    $inst setOrient [dict get $row_orient [lindex $point 1]]
+    $inst setLocation {*}$point
+    $inst setPlacementStatus PLACED
+    occupy [$inst getBBox]
+}
+
 detailed_placement
+
+# Clock leaf, reset and scan enable nearest to the placed flags
+set registers [list [$block findInst "u_config_regs.sat_flags\\\[0\\\]\$_DFF_PN0_"] \
+    [$block findInst "u_config_regs.sat_flags\\\[1\\\]\$_DFF_PN0_"]]
+set flags_place [centroid [list [center [lindex $registers 0]] [center [lindex $registers 1]]]]
+set clock_net [nearest_spare [ungated_leaves] $flags_place 2]
+set reset_net [nearest_spare [buffer_tree [pin_net $reference RESET_B]] $flags_place 2]
+set enable_net [nearest_spare [buffer_tree [pin_net $reference SCE]] $flags_place 2]
+foreach kind {clock reset enable} {
+    if {[set ${kind}_net] eq ""} {
+        error "SAT: no $kind net with room for two flag registers"
+    }
+    set net [set ${kind}_net]
+    foreach register $registers pin [dict get {clock {CLK CLK} reset {RESET_B RESET_B} enable {SCE SCE}} $kind] {
+        [$register findITerm $pin] connect $net
+    }
+    dict set loaded_nets [$net getName] 1
+    set place [center [[driver $net] getInst]]
+    puts [format "SAT: %-6s %-40s fanout %d, driver at %8.2f %8.2f" $kind [$net getName] [fanout $net] \
+        [expr {[lindex $place 0] / 1000.0}] [expr {[lindex $place 1] / 1000.0}]]
+}
+
 filler_placement [expr {[info exists ::env(FILL_CELLS)] ? $::env(FILL_CELLS) : {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}}]
 check_placement
 

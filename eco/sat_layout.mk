@@ -28,10 +28,13 @@ sat-eco: finish
 # Step 1: flag cells, placed with every 1.0 cell locked
 # --------------------------------------------------------------------------
 
-$(SAT_RESULTS)/sat_1_cells.odb: $(FLOW_FINAL_ODB) eco/sat_cells.tcl
+$(SAT_RESULTS)/sat_1_cells.odb: $(FLOW_FINAL_ODB) eco/sat_cells.tcl eco/wire_map.py
 	mkdir -p $(SAT_RESULTS) $(SAT_REPORTS)
 	rm -f $@
-	SAT_START=$(FLOW_FINAL_ODB) SAT_OUT=$@ \
+	SAT_START=$(FLOW_FINAL_ODB) SAT_WIRES=$(SAT_RESULTS)/sat_wires.txt \
+	    openroad -python -exit -no_init eco/wire_map.py > $(SAT_REPORTS)/sat_wires.log 2>&1 \
+	    || { tail -30 $(SAT_REPORTS)/sat_wires.log; exit 1; }
+	SAT_START=$(FLOW_FINAL_ODB) SAT_WIRES=$(SAT_RESULTS)/sat_wires.txt SAT_OUT=$@ \
 	    $(SAT_ROAD) eco/sat_cells.tcl > $(SAT_REPORTS)/sat_1_cells.log 2>&1 \
 	    || { tail -30 $(SAT_REPORTS)/sat_1_cells.log; exit 1; }
 	grep '^SAT:' $(SAT_REPORTS)/sat_1_cells.log

@@ -74,14 +74,16 @@ proc blocking_nets {report} {
     set file [open $report]
     while {[gets $file line] >= 0} {
         if {![regexp {^\s*srcs:} $line]} continue
-        foreach source [lrange $line 1 end] {
-            if {![regexp {^net:(.*)$} $source -> name]} continue
-            set name [string map {\\ {}} $name]
-            set net [[ord::get_db_block] findNet $name]
-            if {$net eq "NULL"} {
-                set net [[ord::get_db_block] findNet [string map {[ \\[ ] \\]} $name]]
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            set net "NULL"
+            foreach candidate [list $name [string map {\\/ /} $name]] {
+                set net [[ord::get_db_block] findNet $candidate]
+                if {$net ne "NULL"} break
             }
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {$net eq "NULL"} {
+                error "SAT: violation report names an unknown net $name"
+            }
+            if {[$net getSigType] in {POWER GROUND}} continue
             if {![dict exists $changed [$net getName]]} {
                 dict set found [$net getName] $net
             }
@@ -95,50 +97,88 @@ proc blocking_nets {report} {
 # a changed net's only path is named in the router's violations, and that
 # net joins the changed ones in the next round.
 set report $::env(SAT_REPORTS)/sat_route_drc.rpt
-for {set round 1} {$round <= 3} {incr round} {
-    dict for {name net} $changed {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+set round 0
+proc route_changed {} {
+    global changed held report round block
+    for {set try 1} {$try <= 3} {incr try} {
+        incr round
+        dict for {name net} $changed {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
         }
-    }
-    global_route -verbose
-    set guided 0
-    foreach net [$block getNets] {
-        if {[dict exists $changed [$net getName]]} {
-            incr guided
-        } else {
-            $net clearGuides
+        global_route -verbose
+        set guided 0
+        foreach net [$block getNets] {
+            if {[dict exists $changed [$net getName]]} {
+                incr guided
+            } else {
+                $net clearGuides
+            }
         }
-    }
-    puts "SAT: round $round, guides on $guided nets"
+        puts "SAT: round $round, guides on $guided nets"
 
-    file delete -force $report
-    detailed_route -output_drc $report -verbose 1 -droute_end_iter 8
-    if {![file exists $report]} {
-        error "SAT: the router wrote no violation report"
+        file delete -force $report
+        detailed_route -output_drc $report -verbose 1 -droute_end_iter 8
+        if {![file exists $report]} {
+            error "SAT: the router wrote no violation report"
+        }
+        set file [open $report]
+        set violations [llength [regexp -all -inline -line {^\s*violation type} [read $file]]]
+        close $file
+        set blockers [blocking_nets $report]
+        file copy -force $report $::env(SAT_REPORTS)/sat_route_drc_$round.rpt
+        puts "SAT: round $round, $violations violations, [dict size $blockers] held nets among them: [dict keys $blockers]"
+        if {$violations == 0} {
+            return
+        }
+        set changed [dict merge $changed $blockers]
+        foreach name [dict keys $blockers] {
+            dict unset held $name
+        }
     }
-    set violations [llength [regexp -all -inline -line {^\s*violation type} [read [set file [open $report]]]]]
-    close $file
-    set blockers [blocking_nets $report]
-    puts "SAT: round $round, $violations violations, [dict size $blockers] held nets among them: [dict keys $blockers]"
-    if {$violations == 0} break
-    set changed [dict merge $changed $blockers]
-    foreach name [dict keys $blockers] {
-        dict unset held $name
-    }
-}
-if {$violations > 0} {
+    write_db $::env(SAT_OUT).failed
     error "SAT: $violations violations left after three rounds"
 }
+route_changed
 
-for {set round 0} {$round < 4} {incr round} {
-    if {![check_antennas]} {
+# Antenna diodes, placed with every other cell locked, and their nets
+# routed again
+set diodes 0
+for {set pass 1} {$pass <= 2} {incr pass} {
+    if {![check_antennas -report_file $::env(SAT_REPORTS)/sat_antennas_$pass.log]} {
         break
     }
+    set status [dict create]
+    foreach inst [$block getInsts] {
+        dict set status [$inst getName] [$inst getPlacementStatus]
+        if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    remove_fillers
     repair_antennas
-    detailed_route -output_drc $report -verbose 1 -droute_end_iter 8
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $status $name]} {
+            $inst setPlacementStatus [dict get $status $name]
+            continue
+        }
+        incr diodes
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set changed [$net getName] $net
+                dict unset held [$net getName]
+            }
+        }
+    }
+    filler_placement [expr {[info exists ::env(FILL_CELLS)] ? $::env(FILL_CELLS) : {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}}]
+    global_connect
+    route_changed
 }
+puts "SAT: $diodes antenna diodes added"
 check_antennas -report_file $::env(SAT_REPORTS)/sat_antennas.log
 
 dict for {name rule} $rules {
