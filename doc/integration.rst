@@ -366,3 +366,32 @@ nets of 444 carry an antenna diode (run 10), and every output is driven by
 a buffer or tie cell. The wire between the pin and those cells is not
 stated, so the die's check counts from the pin. The die checks and repairs
 these nets with its own wire, after placing and routing the slices.
+
+10 Release 1.1
+==============
+
+Release 1.1 adds the saturation flags SAT0 and SAT1 (STATUS bits 10 and 11,
+interface document, section 6) as an ECO on release 1.0's final database.
+The outline, the pins, their order and every 1.0 cell's place are those of
+release 1.0, so a die planned with the 1.0 abstract takes the 1.1 slice
+unchanged. The changes for the die are given in the following table.
+
+.. table:: Changes from release 1.0 to 1.1
+
+   ============================ ============================================================
+   item                         change
+   ============================ ============================================================
+   STATUS bits 10 and 11        SAT0 and SAT1, W1C, read as zero in release 1.0
+   scan chain 1                 2,374 flops in release 1.0, 2,376 in release 1.1, so the
+                                die's shift count and patterns change
+   scan chains 0, 2 and 3       unchanged (2,373, 2,370 and 92 flops)
+   views                        ``views_sat/``: LEF, timing models and chain pin order of
+                                release 1.1 (``make sat-views``); the GDS, netlists and
+                                SPEF are built in ``build/views_sat``
+   ports, pins, outline, grid   unchanged
+   ============================ ============================================================
+
+The two flags join chain 1 between two registers of the STATUS and
+geometry block, so no chain end moves, and ``scan_out[1]`` is still driven by
+the same register. The die must take the 1.1 views for timing and LVS, and
+regenerate its scan patterns.

@@ -161,6 +161,10 @@ new_cell sg13g2_nand2b_1 sat_clamp1_gate [list A_N [dict get $taps positive1] B 
 new_cell sg13g2_and2_2 sat_event0_gate [list A [dict get $taps valid0] B [dict get $taps clamp0] X $event_net(0)]
 new_cell sg13g2_and2_2 sat_event1_gate [list A [dict get $taps valid1] B $clamp1_net X $event_net(1)]
 
+# Channel 0's event net runs about 700 um from the filter to the flags,
+# which breaks the antenna ratio at the next-state gate's input (run 12)
+new_cell sg13g2_antennanp sat_event0_diode [list A $event_net(0)]
+
 # STATUS read decode
 new_cell sg13g2_and2_1 sat_status_read_gate [list A [dict get $taps status_index] B [dict get $taps register_select] X $read_net]
 
@@ -287,7 +291,7 @@ proc place_at {inst point} {
 
 foreach inst $new_cells {
     set name [$inst getName]
-    if {[string match sat_next* $name]} continue
+    if {[string match sat_next* $name] || [string match *_diode $name]} continue
     place_at $inst [centroid [join_points $inst]]
 }
 
@@ -362,6 +366,7 @@ foreach channel {0 1} {
     place_at [$block findInst sat_next${channel}_gate] \
         [centroid [list $flag_place($channel) [center [$block findInst sat_keep${channel}_gate]]]]
 }
+place_at [$block findInst sat_event0_diode] [center [$block findInst sat_next0_gate]]
 
 # ==========================================================================
 # Placement: 1.0 cells locked, new cells legalized into free sites
