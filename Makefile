@@ -78,9 +78,10 @@ ci-layout:
 
 # Every check runs, and the target fails at the end if any of them failed.
 # RECORD=--record writes the run's figures to runs/signoff.csv. Release 1.0
-# and its ECO, release 1.1, are signed off one after the other, while the
-# project's own checks run on both final databases.
-RECORD ?=
+# and its ECO, release 1.1, are signed off side by side with half the
+# threads each, while the project's own checks run on both final databases.
+RECORD       ?=
+SIGNOFF_JOBS ?= $(shell echo $$(( $(THREADS) / 2 > 0 ? $(THREADS) / 2 : 1 )))
 
 signoff: views sat-views sat-synth
 	mkdir -p build/checks
@@ -90,9 +91,15 @@ signoff: views sat-views sat-synth
 	  $(MAKE) --no-print-directory checks CHECK_RESULTS=$(SAT_RESULTS) CHECK_VIEWS=$(SAT_VIEW_DIR) \
 	      CHECK_CONFIG=$(SAT_CONFIG) > build/checks/checks_sat.log 2>&1; \
 	  echo $$? > build/checks/checks_sat.status; } & checks=$$!; \
-	signoff run $(CONFIG) -j $(THREADS) $(RECORD) --out build/signoff/$(DESIGN) || status=1; \
-	signoff run $(SAT_CONFIG) -j $(THREADS) $(RECORD) --out build/signoff/$(DESIGN)_sat || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(RECORD) --out build/signoff/$(DESIGN) \
+	    > build/checks/signoff.log 2>&1 & release10=$$!; \
+	signoff run $(SAT_CONFIG) -j $(SIGNOFF_JOBS) $(RECORD) --out build/signoff/$(DESIGN)_sat \
+	    > build/checks/signoff_sat.log 2>&1 & release11=$$!; \
+	wait $$release10 || status=1; \
+	wait $$release11 || status=1; \
 	wait $$checks; \
+	echo "== sign-off, release 1.0"; cat build/checks/signoff.log; \
+	echo "== sign-off, release 1.1"; cat build/checks/signoff_sat.log; \
 	echo "== project checks, release 1.0"; cat build/checks/checks.log; \
 	echo "== project checks, release 1.1"; cat build/checks/checks_sat.log; \
 	grep -qx 0 build/checks/checks.status || status=1; \

@@ -23,6 +23,29 @@ foreach inst [$block getInsts] {
 puts "SAT: [dict size $changed] nets to route"
 
 # ==========================================================================
+# Held wires kept aside
+# ==========================================================================
+
+# The router writes every net's wires back, and drops the TAPER marks of
+# the clock tree's rule at their pins as it does (754 nets counted as
+# rerouted in run 12). A copy of each held wire is kept detached, out of the
+# router's sight, and put back afterwards.
+set kept [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[dict exists $changed [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set spare [odb::dbNet_create $block sat_kept_wire]
+    set copy [odb::dbWire_create $spare]
+    $copy append $wire
+    $copy detach
+    odb::dbNet_destroy $spare
+    dict set kept [$net getName] $copy
+}
+puts "SAT: [dict size $kept] held wires kept aside"
+
+# ==========================================================================
 # Route: guides for the changed nets only
 # ==========================================================================
 
@@ -179,6 +202,19 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 puts "SAT: $diodes antenna diodes added"
 check_antennas -report_file $::env(SAT_REPORTS)/sat_antennas.log
 
+
+set restored 0
+dict for {name copy} $kept {
+    if {[dict exists $changed $name]} continue
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    $copy attach $net
+    incr restored
+}
+puts "SAT: $restored held wires put back as they were"
 
 set unrouted 0
 dict for {name net} $changed {
