@@ -111,47 +111,47 @@ covers it. Bench runs are named by their ``+test`` argument.
      - serious
      - Section 11.1 makes release 1.1 an ECO because release 1.0's masks are partly committed. The 11 new cells and six diodes on free sites need new Activ, GatPoly, implant, Cont and Metal1 shapes, and the rerouted nets change Metal1 to Metal5 and their vias, so only TopMetal1 and TopMetal2 stay as in 1.0. No spare cells are listed for release 1.0, so a metal-only change is not available either.
      - Section 11.1 names the committed mask layers and states that the ECO changes every layer from Activ to Metal5. If base layers are committed, the change waits for a full mask set. The ECO is kept to preserve the 1.0 placement, routing and timing, not its masks.
-     - to be named
+     - specification, section 11.1
    * - V2
      - serious
      - The clamp conditions and valid bits are in the filters in the north pocket. The STATUS write strobe, write data bits 10 and 11 and ``ack_rdata`` are on the compute side of the AHB handshake, which section 8.2 places with ``config_regs`` at the south edge, most of the 1,557 um core height away. Wherever the flags are placed, at least two new or extended nets cross the band that holds the pointers, windows, taps and multipliers. A net of that length needs repeaters, and the 24 cells and 40 nets of section 11.2 hold none.
      - Section 11.2 places the two event cells at the filter output stages and the flags, clear, next-state and read cells at ``config_regs``, so that only the two event nets cross. Repeaters on those nets are allowed by the 1.0 repair rule and counted in the cell and net totals, and the ECO nets must pass a global route without overflow before detailed routing.
-     - to be named
+     - run 12, sign-off ``electrical`` and ``slack`` of release 1.1
    * - V3
      - serious
      - SATn counts every valid output sample, also those that no record stores. Until the first record start after reset the active pair is zero, so the filter is ``(1 - z^-1)^2`` with a gain of 4 at Nyquist. An input alternating between +1024 and -1024 gives d = 4,096, w = 16,384 and 4,096 before ``sat12``, and SAT is set before any record, while the pending 1 MHz Butterworth pair (a1 = -7,828, a2 = 3,748 at 12 fraction bits) leaves the same input at about 1,115. A settled step of 2,048 counts also clamps, so a transmit feedthrough between records sets SAT. A die that takes SAT as a property of its images reads a false alarm.
      - Interface section 6 states that every valid sample counts whether it is stored or not, and that the active pair is zero until the first record start. To report the images only, the die keeps ``adcN_valid`` low outside its records or clears SATn after each record start.
-     - to be named
+     - interface, section 6; ``saturation``
    * - V4
      - minor
      - The filter output is 2,047 both for w = 8,186 to 8,189 (no clamp) and for w = 8,190, which rounds half up to 2,048 and is clamped. It is -2,048 both for w = -8,194 (no clamp) and for w = -8,195. A mux select formed as "at least 2,047" gives the same output as the strict one, so the net that section 11.1 takes as the clamp condition can set SAT for w = 8,188. With the zero pair, d = 2,047 gives w = 8,188 and no flag, and d = 2,048 gives w = 8,192 and a flag.
      - Interface section 6 defines the event as ``floor((w + 2) / 4)`` outside [-2,048, 2,047], which is w of at least 8,190 or at most -8,195. The tapped net must be proven that condition by the equivalence check. The bench drives d = 2,047, 2,048, -2,048 and -2,049 with the zero pair, and w = 8,190 and -8,195 with a non-zero pair.
-     - to be named
+     - sign-off ``equiv`` of release 1.1; ``saturation`` (no flag at the rails)
    * - V5
      - minor
      - Interface section 6 times SATn from the output stage, which is not a port, and section 10 has no row for a STATUS read and a SAT event. A clamped sample on ``adcN_data`` in cycle t loads the output stage at edge t + 3, so a read served in cycle t + 3 returns 0 and one in cycle t + 4 returns 1. A W1C write served in cycle t + 3 leaves the flag set, and one in cycle t + 4 clears it. The bench cannot place a request on a compute cycle, so it has no rule for accesses near a clamp.
      - Interface section 6 gives the rule at the port, from cycle t + 4 for reads and writes, and section 10 gains a row for a STATUS read and a flag event. The bench keeps STATUS accesses at least 8 cycles away from clamped samples, as it does for CLEAR.
-     - to be named
+     - interface, sections 6 and 10; ``saturation`` (W1C swept against one clamp)
    * - V6
      - minor
      - A leaf that drives fewer than 8 sinks may drive 7, and the two flags then make 9 against the limit of 8. Flops are clustered eight to a leaf, so a leaf with room is rare, and a copied leaf driver adds a load to a parent that is clustered to its limit too. If the two flags sit on different leaves, the link between them is a third cross-tree scan hop, and the budget holds hold buffers for two.
      - Both flags share one ungated leaf with at most 6 sinks, or a copy of a leaf driver whose parent has a spare load, and sit next to each other in the chain. Where that leaf drives two adjacent flops of a chain, the flags go between them, so no new scan link crosses trees and no hold buffer is needed.
-     - to be named
+     - run 12 (one leaf, 6 sinks before), sign-off ``electrical`` of release 1.1
    * - V7
      - minor
      - Both flags join one chain, so if the three ``clk`` chains balance the 7,117 flops of section 7.4 (2,373, 2,372 and 2,372), the longest grows to 2,374 or 2,375. The die's shift count and patterns then change, although section 11.1 says that nothing in the ports or the timing changes. A flag next to the first or last flop of a chain also changes the scan port timing in the Liberty view, and section 7.4 still gives 402 ungated flops and 7,125 sinks.
      - Section 11 gives the 1.1 chain lengths, keeps the flags away from chain ends, lists the views that change (GDS, netlist, SPEF, Liberty) and those that do not (LEF), and says that the die regenerates its scan patterns. Section 7.4 gives 404 ungated flops and 7,127 sinks for release 1.1.
-     - to be named
+     - integration notes, section 10; specification, section 11.3
    * - V8
      - minor
      - Section 11.2 says the ECO removes no cells and every 1.0 cell keeps its place. The free sites of a signed-off database hold filler and decap cells, so the new cells cannot be placed without removing some, and 1.0 antenna diodes on the 16 changed nets may be left on branches that the reroute drops.
      - Section 11.2 states that filler and decap cells are removed from the sites that the new cells take and filled again afterwards, gives the decap capacitance lost, and lets the antenna check decide which 1.0 diodes on changed nets stay.
-     - to be named
+     - specification, section 11.2; sign-off ``frozen`` and ``antenna`` of release 1.1
    * - V9
      - minor
      - Release 1.0 reads bits 10 and 11 as zero and the slice has no release field, so software cannot tell a 1.0 slice that overdrives a filter from a 1.1 slice that does not.
      - The specification states that the slice carries no release identifier and that the die's own identification tells software whether SAT0 and SAT1 are implemented. A release field is left out because it would change the register map.
-     - to be named
+     - interface, section 6
    * - E1
      - serious
      - A flag taken from the pole loop's overflow select would add a port to the loop and flops on the loop clock, and would copy the carry-save tree into the ECO.

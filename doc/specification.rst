@@ -582,8 +582,12 @@ the flag registers against the patched RTL.
 
 The event gates stand at the filters' output stages and drive the event net
 to the flags, so that only the two event nets cross the core. Channel 0's is
-about 700 um long, and its gate has twice the drive of the other new gates.
-The flags, clear, next-state and read gates stand with the STATUS registers.
+about 900 um long, so its gate has twice the drive of the other new gates
+and an antenna diode sits at its far end. The flags, clear, next-state and
+read gates stand near the STATUS registers. Every new cell takes a gap that
+is free of 1.0 cells in its own row and in the rows above and below, and free
+of 1.0 Metal2 wires in its own row, because a new pin next to a 1.0 pin or
+under a held Metal2 wire has no access that the router can use.
 
 The flag registers take their clock from one leaf of the ungated ``clk``
 tree that drives at most 6 registers, so that it drives at most 8 with the
@@ -609,5 +613,6 @@ again.
 
 The two flag registers join the compute chain whose link runs nearest to
 them, between two registers of that link, so that chain grows by two and no
-chain end moves. The integration notes give the chain lengths of both
+chain end moves. In release 1.1, ``clk`` has 404 ungated registers and 7,127
+sinks in all, against 402 and 7,125 in section 7.4. The integration notes give the chain lengths of both
 releases, and the die must regenerate its scan patterns for release 1.1.

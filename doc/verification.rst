@@ -142,6 +142,17 @@ of them by the worst hold path through its first buffer.
 * The ECO stage repairs on extracted parasitics, but the nets that it creates
   have none (OpenROAD's EST-0027), so its new buffers are sized on pin loads
   alone; the sign-off run after it is the figure that counts.
+* The release 1.1 ECO takes its taps by name from the release 1.0 netlist.
+  Each tap was checked against the RTL for all of its input values while the
+  ECO was built (run 12), but that check is not part of the build. The
+  sign-off equivalence check on the ECO's netlist is what proves the flags.
+* The DRT-1010 fault of run 07 was not reproduced on release 1.0's final
+  database, so its cause is not known. The release 1.1 route stops on any
+  violation that names a changed net, and the ``frozen`` check counts every
+  net whose wires differ from release 1.0.
+* The flags of release 1.1 take their clock from the nearest ungated leaf
+  with room, about 350 um away, so they are clocked later than their
+  neighbours. Sign-off's ``slack`` judges the paths into and out of them.
 
 5 Release 1.1
 =============
