@@ -120,7 +120,7 @@ floorplan check. Other targets:
 | `make route` | flow through detailed routing (`make grt` stops after global routing) |
 | `make eco` | ECO stage on the routed database (`flow/eco.tcl`, flow variant `eco`) |
 | `make finish` | the ECO stage, then the final database and GDS |
-| `make signoff` | flow to GDS, hand-off views, the whole `signoff run` and the project's checks (`RECORD=--record` writes `runs/signoff.csv`) |
+| `make signoff` | release 1.0 to GDS and its ECO, release 1.1, with the hand-off views of both, the whole `signoff run` of both configurations and the project's checks on both final databases (`RECORD=--record` writes `runs/signoff.csv`) |
 | `make checks` | the project's checks on the final database: floorplan, filter loops, scan shift, four-state reset, clock report, and the read-back of the hand-off views |
 | `make loop-check` | worst slack of each filter loop in both modes, with every exception of the mode listed |
 | `make views` | hand-off views into `build/views`: GDS, LEF with the L outline, Liberty per mode and corner, SPEF per corner, netlists, SDC, chain pin order (`make write-views` from the final database alone) |
@@ -129,5 +129,7 @@ floorplan check. Other targets:
 | `make picture` | unit map of the placed slice into `runs/placed.png` |
 | `make sat-src sat-synth` | release 1.1: `eco/sat.patch` applied to a copy of the sources in `build/sat/src`, synthesized with the 1.0 settings |
 | `make sat-bench`, `make sat-function` | bench runs, and bench runs with mutants and coverage, of that copy (`signoff/rxbf_slice_sat.toml`) |
+| `make sat-eco` | release 1.1 ECO on release 1.0's final database, in `build/sat/flow` (flow variant `sat`): flag cells (`eco/sat_cells.tcl`), route of the changed nets with every other wire held (`eco/sat_route.tcl`), final report and GDS |
+| `make sat-views`, `make sat-update-views` | release 1.1 hand-off views into `build/views_sat`, and the LEF, Liberty views and chain pin order into `views_sat/` |
 
 Build products go to `build/`, which is not part of the repository.
