@@ -61,12 +61,14 @@ name    = "psum_pin_moved"
 build   = "openroad -exit -no_init -threads 1 scripts/fault_moved_pin.tcl"
 command = "openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl"
 says    = "differ in height"
+needs   = ["build/flow/results/ihp-sg13g2/rxbf_slice/base/3_3_place_gp.odb"]
 
 [[fault]]
 name    = "outline_grown"
 build   = "openroad -exit -no_init -threads 1 scripts/fault_outline.tcl"
 command = "openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl"
 says    = "starting utilization"
+needs   = ["build/flow/results/ihp-sg13g2/rxbf_slice/base/3_3_place_gp.odb"]
 
 [[fault]]
 name    = "loop_multicycle"
