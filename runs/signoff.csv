@@ -13,3 +13,17 @@ rxbf_slice,setup_slack_ns,0.225572
 rxbf_slice,synth_cells,59788
 rxbf_slice,timed_endpoints,45101
 rxbf_slice,wire_length_um,4.06005e+06
+rxbf_slice-sat,bench_image_cycles,8383
+rxbf_slice-sat,cell_area_um2,1.16406e+06
+rxbf_slice-sat,core_area_um2,3.88418e+06
+rxbf_slice-sat,die_area_um2,3.91806e+06
+rxbf_slice-sat,excepted_endpoints,4552
+rxbf_slice-sat,exceptions,10
+rxbf_slice-sat,hold_slack_ns,0.091489
+rxbf_slice-sat,max_delays_ns,10
+rxbf_slice-sat,period_ns,10
+rxbf_slice-sat,power_mw,54.3129
+rxbf_slice-sat,setup_slack_ns,0.225572
+rxbf_slice-sat,synth_cells,59864
+rxbf_slice-sat,timed_endpoints,45113
+rxbf_slice-sat,wire_length_um,4.06478e+06
