@@ -26,9 +26,13 @@ excluded. A dash marks a figure that the run did not reach.
    08  scaled estimates, clean run   GDS, sign-off        +0.213 0.00   +0.090  0        0     63.4% routed            +1.669    +1.610
    09  scaled ECO; gate-grouped scan ECO, sign-off timing +0.218 0.00   +0.089  0        \-    63.4% routed            +1.693    +1.679
    10  closing run, clean checkout   GDS, sign-off        +0.226 0.00   +0.091  0        0     57.2% routed            +1.653    +1.180
+   12  1.1 ECO, held-wire route      ECO, flow report     +0.226 \-     +0.091  0        0     57.2% routed            \-        \-
+   13  1.1 closing run               GDS, sign-off        +0.226 0.00   +0.091  0        0     57.2% routed            +1.653    +1.180
    === ============================= ==================== ====== ====== ======= ======== ===== ======================= ========= =========
 
-Run 10 is the closing run, a whole ``make signoff`` from a clean checkout;
+Run 13 is release 1.1's closing run, and run 12 built its ECO on release
+1.0's database (its figures are the flow's final report with ``scan_en``
+low; see both records). Run 10 is the closing run, a whole ``make signoff`` from a clean checkout;
 its record run failed only ``rebuilt``, which the release run fixed (see its
 record). Run 09 is run 08's routed database through the new ECO and final stage, with
 sign-off's timing group alone (its DRC was not run), and a trial of
