@@ -15,18 +15,23 @@ four SRAMs in two rows facing the logic band, the filters (red and pink), the
 lanes (blue, cyan and the greens) at their SRAMs, and the notch at the
 northeast corner. `runs/routed.png` shows the routed slice of the same run.
 
-The slice is **signed off**: run 10, a whole `make signoff` from a clean
-checkout (empty `build/` and `HOME`, 8 threads, `RECORD=--record`), ended
-`SIGNOFF PASS`, and every project check passed (`runs/10_closing_run.rst`).
-Release 1.0 (commit `0d7fb24`) passed `signoff run --release` with nothing
-pending (`runs/11_release.rst`).
+Release 1.1 adds the saturation flags SAT0 and SAT1 (STATUS bits 10 and 11)
+as an ECO on release 1.0's final database. Its closing run, run 13 (a clean
+checkout, 8 threads), gave `SIGNOFF PASS` for `rxbf_slice-sat`, and every
+project check passed on both final databases (`runs/13_release_1_1.rst`).
+In the same run release 1.0's configuration failed only `faults`, on a
+harness fault that is now fixed. The release runs of both configurations
+are recorded in that record's section 3. Release 1.0 (commit `0d7fb24`)
+passed `signoff run --release` with nothing pending (`runs/11_release.rst`).
 
 ## Targets and results
 
 The following table gives each target of the specification against the
-measurement of run 10 at commit `0364b2a` (records in `runs/`).
+measurement of release 1.1 in run 13 (records in `runs/`). Release 1.0's
+figures in run 10 are the same except where the release sections below say
+otherwise.
 
-| target | specification | measured in run 10 | source |
+| target | specification | measured in run 13 | source |
 |---|---|---|---|
 | compute clock `clk` | 100 MHz at 1.08 V, 125 C | +0.226 ns setup slack at the slow corner, extracted (capacitance x1.12), 5% derate | sign-off `slack` |
 | fabric clock `hclk` | 50 MHz | met within the setup figure above | sign-off `slack` |
@@ -37,9 +42,10 @@ measurement of run 10 at commit `0364b2a` (records in `runs/`).
 | filter loops | one cycle, no exception | +1.653 / +1.180 ns at the slow corner, no exception reaches them | `make loop-check` |
 | outline | 1.6:1, notch 1/4 x 1/3 at NE, at most 3,920,000 um2 | 2,503.68 x 1,564.92 um (3,918,059 um2), notch from (1,877.28, 1,043.28) | sign-off `goals`, `scripts/check_floorplan.tcl` |
 | starting utilization | 52% | 51.8% of the fixed L core; 57.2% placed and routed | `scripts/check_floorplan.tcl`, sign-off `placement` |
-| size | about 32,000 cells | 37,242 cells (Yosys trial, W = 12); 59,788 in the flow | runs 01 and 10 |
+| size | about 32,000 cells | 37,242 cells (Yosys trial, W = 12); 59,788 in the flow, 59,864 for the patched copy | runs 01, 10 and 13 |
 | static IR drop | 1.5% per rail for the slice | 0.095%, feeds at assumed TopMetal2 crossings | sign-off `ir` |
 | power on the workload | none given | 54.3 mW (clock 22.3 mW) | sign-off `power` |
+| ECO of release 1.1 | at most 25 cells added and 40 nets rerouted, no 1.0 cell removed or moved | 12 cells and 1 diode added, 28 nets rerouted, none removed or moved | sign-off `frozen`, `goals` |
 | clock tree | none given | `clk` insertion 2.605 to 2.953 ns slow (0.347 spread), 1,706 hold buffers | `scripts/clock_report.tcl`, run 10 record |
 | DRC and LVS | clean | 0 DRC violations (density left to the die); LVS clean (SRAMs as the kit's black boxes) | sign-off `drc`, `lvs` |
 
@@ -89,6 +95,27 @@ gave `SIGNOFF PASS` with 32 checks passed: setup +0.226 ns (slow), hold
 clean, and the views rebuilt equal to the committed ones. Both filter loops
 are free of exceptions (+1.653 and +1.180 ns), and the impulse and step
 responses pass bit exact on the final netlist in sign-off's `gatesim`.
+
+## Release 1.1
+
+Release 1.1 adds SAT0 and SAT1, sticky W1C flags that tell the die when a
+channel's filter output clamps (interface, section 6; specification,
+section 11). The 1.0 RTL, bench and flow stay as released. The RTL, model,
+case and bench changes are one patch (`eco/sat.patch`), applied to a copy
+in `build/sat/src` and synthesized with the 1.0 settings. The ECO
+(`make sat-eco`) adds 12 logic cells and one antenna diode to release 1.0's
+final database with every 1.0 cell locked, routes the 28 changed nets with
+every other 1.0 wire held, and joins the two flags to scan chain 1, which
+grows to 2,376 flops. Its views are in `views_sat/`, and
+`signoff/rxbf_slice_sat.toml` judges it under the same locked limits, with
+a `[frozen]` table on release 1.0's final database.
+
+Run 13 (commit `9efca72`, clean checkout) gave `SIGNOFF PASS` for
+`rxbf_slice-sat`, 31 checks passed: setup +0.226 ns (slow), hold +0.091 ns
+(fast), shift setup +21.71 ns, 54.3 mW, 0.095% drop, DRC and LVS clean, no
+1.0 cell removed, moved or resized, 28 nets rerouted, and the impulse and
+step runs bit exact on the ECO's netlist. Both filter loops stay at +1.653
+and +1.180 ns with no exception.
 
 ## Tools
 
