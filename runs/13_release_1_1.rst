@@ -84,5 +84,12 @@ flag logic (verification notes, section 5).
 3 Release runs
 ==============
 
-In the same tree at ``3da5f4e``, ``signoff run --release`` of each
-configuration was started after the record was committed.
+In the same tree at ``3da5f4e``, after the record was committed,
+``signoff run --release`` of each configuration ran side by side (7 jobs
+each). Both passed with nothing pending, release 1.0's ``faults`` included
+and each ``record`` within 2% of ``runs/signoff.csv``::
+
+   SIGNOFF PASS rxbf_slice: 32 passed; not applicable: frozen, levels
+   SIGNOFF PASS rxbf_slice-sat: 32 passed; not applicable: levels, faults
+
+Release 1.1 is therefore signed off at that commit.

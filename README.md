@@ -19,9 +19,11 @@ Release 1.1 adds the saturation flags SAT0 and SAT1 (STATUS bits 10 and 11)
 as an ECO on release 1.0's final database. Its closing run, run 13 (a clean
 checkout, 8 threads), gave `SIGNOFF PASS` for `rxbf_slice-sat`, and every
 project check passed on both final databases (`runs/13_release_1_1.rst`).
-In the same run release 1.0's configuration failed only `faults`, on a
-harness fault that is now fixed. The release runs of both configurations
-are recorded in that record's section 3. Release 1.0 (commit `0d7fb24`)
+In the same run release 1.0's configuration failed only `faults`, because
+its fault copies lacked the placed database once the build passed 3 GB;
+the faults now name it. `signoff run --release` then passed for both
+configurations in that tree at commit `3da5f4e`, with nothing pending:
+release 1.1 is **signed off**. Release 1.0 (commit `0d7fb24`)
 passed `signoff run --release` with nothing pending (`runs/11_release.rst`).
 
 ## Targets and results
