@@ -629,11 +629,45 @@ foreach {index clock} {0 clk 1 clk 2 clk 3 hclk} {
     puts "Scan chain $index: $length flops on $clock"
 }
 
-dict for {name clock} $flops {
-    if {![dict exists $chained $name]} {
-        miss "flop $name on $clock is on no chain"
+# Spare flops stay off the chains, so that a metal-only change can still
+# take them. One passes only with open outputs and every input on a tie
+# cell, because its clock is tied too and a shift would not reach it.
+proc tied {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
     }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [string match "*dbBTerm" $driver]} {
+        return 0
+    }
+    return [expr {[[[$driver getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}}]
 }
+
+set spares 0
+dict for {name clock} $flops {
+    if {[dict exists $chained $name]} {
+        continue
+    }
+    if {![string match "spare_*" $name]} {
+        miss "flop $name on $clock is on no chain"
+        continue
+    }
+    set good 1
+    foreach iterm [[$block findInst $name] getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            miss "spare flop $name drives logic from $pin (net [$net getName])"
+            set good 0
+        } elseif {[$iterm isInputSignal] && ![tied $iterm]} {
+            miss "spare flop $name has input $pin not on a tie cell"
+            set good 0
+        }
+    }
+    incr spares $good
+}
+puts "Spare flops off the chains, with open outputs and tied inputs: $spares"
 
 # ==========================================================================
 # Verdict

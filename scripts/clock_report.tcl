@@ -13,7 +13,9 @@
 # delay (arrival of the rising edge from the clock port, with the SDC's
 # derates), their spread, and the skew of report_clock_skew for setup and
 # hold. It fails when a file, a clock or its sinks are missing, or when an
-# arrival cannot be read.
+# arrival cannot be read. It also lists the clock buffers and the leaves of
+# each clock, and fails on a leaf above the kit's fanout limit of 8 and on
+# a spare cluster whose nearest leaf has more than six sinks.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 
@@ -132,6 +134,181 @@ foreach clock $clocks {
             [tcl::mathfunc::min {*}$macro] [tcl::mathfunc::max {*}$macro]]
     }
 }
+
+# ==========================================================================
+# Clock leaves
+# ==========================================================================
+
+# The kit's fanout limit of 8 binds clock nets too. A leaf is a buffer of
+# the tree that drives flop clock pins, and every input on its output net
+# counts as a sink.
+set block        [ord::get_db_block]
+set dbu          [$block getDbUnitsPerMicron]
+set fanout_limit 8
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return "NULL"
+}
+
+proc leaf_sinks {inst} {
+    set sinks 0
+    set flops 0
+    foreach iterm [[output_net $inst] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        incr sinks
+        set master [[$iterm getInst] getMaster]
+        if {[[$iterm getMTerm] getName] eq "CLK" && [$master isSequential] && ![$master isBlock] \
+            && [$master findMTerm GCLK] eq "NULL"} {
+            incr flops
+        }
+    }
+    return [list $sinks $flops]
+}
+
+# Buffers from the clock port down, through clock gates
+proc clock_buffers {port} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        fail "clock port $port has no net"
+    }
+    set buffers {}
+    set seen {}
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst   [$iterm getInst]
+            set master [$inst getMaster]
+            set buffer [regexp {^sg13g2_(buf|inv)_} [$master getName]]
+            set gate   [expr {[$master findMTerm GCLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"}]
+            if {$buffer} {
+                lappend buffers $inst
+            }
+            if {($buffer || $gate) && [output_net $inst] ne "NULL"} {
+                lappend nets [output_net $inst]
+            }
+        }
+    }
+    return $buffers
+}
+
+set leaves {}
+foreach clock $clocks {
+    set name    [get_name $clock]
+    set sources [get_property $clock sources]
+    if {[llength $sources] != 1} {
+        fail "clock $name has [llength $sources] sources, not one port"
+    }
+    set buffers [clock_buffers [get_full_name [lindex $sources 0]]]
+    set types   {}
+    set sizes   {}
+    set count   0
+    set loads   0
+    set largest ""
+    set most    0
+    foreach inst $buffers {
+        if {[output_net $inst] eq "NULL"} {
+            incr loads
+            continue
+        }
+        dict incr types [[$inst getMaster] getName]
+        lassign [leaf_sinks $inst] sinks flops
+        if {$flops == 0} {
+            continue
+        }
+        incr count
+        dict incr sizes $sinks
+        lassign [$inst getLocation] x y
+        lappend leaves [list [$inst getName] $x $y $sinks]
+        if {$sinks > $most} {
+            set largest [$inst getName]
+            set most    $sinks
+        }
+        if {$sinks > $fanout_limit} {
+            puts "CLOCKS FAIL: leaf [$inst getName] of $name drives $sinks sinks, above the fanout limit of $fanout_limit"
+            set status 1
+        }
+    }
+
+    puts ""
+    puts [format "Clock buffers of %s: %d, and %d dummy loads with open outputs" $name \
+        [expr {[llength $buffers] - $loads}] $loads]
+    puts [format "  %-18s %6s" cell count]
+    foreach type [lsort [dict keys $types]] {
+        puts [format "  %-18s %6d" $type [dict get $types $type]]
+    }
+    if {$count == 0} {
+        fail "clock $name has no buffer that drives flop clock pins"
+    }
+    puts [format "Leaves of %s: %d buffers that drive flop clock pins, the largest %s with %d sinks" \
+        $name $count $largest $most]
+    puts [format "  %6s %6s" sinks leaves]
+    foreach sinks [lsort -integer [dict keys $sizes]] {
+        puts [format "  %6d %6d" $sinks [dict get $sizes $sinks]]
+    }
+}
+
+# ==========================================================================
+# Spare clusters
+# ==========================================================================
+
+# A cluster must stay within reach of a leaf that can still take its two
+# flops, so the nearest leaf to its centre keeps at most six sinks. The
+# distance is Manhattan, as the spare placement measures it.
+set spare_leaf_limit 6
+set clusters {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(spare_[0-9]+)_} [$inst getName] -> cluster]} {
+        dict lappend clusters $cluster [$inst getLocation]
+    }
+}
+
 puts ""
-puts "CLOCKS DONE at the $corner corner"
+if {[dict size $clusters] == 0} {
+    puts "Spare clusters: none"
+} else {
+    puts "Spare clusters: [dict size $clusters]"
+    puts [format "  %-10s %9s %9s %11s %6s  %s" cluster "x um" "y um" "distance um" sinks "nearest leaf"]
+    foreach cluster [lsort -dictionary [dict keys $clusters]] {
+        set points [dict get $clusters $cluster]
+        set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points])}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]
+        set nearest ""
+        foreach leaf $leaves {
+            lassign $leaf leaf_name leaf_x leaf_y sinks
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+                set nearest [list $leaf_name $distance $sinks]
+            }
+        }
+        lassign $nearest leaf_name distance sinks
+        puts [format "  %-10s %9.1f %9.1f %11.1f %6d  %s" $cluster [expr {$x / $dbu}] [expr {$y / $dbu}] \
+            [expr {$distance / $dbu}] $sinks $leaf_name]
+        if {$sinks > $spare_leaf_limit} {
+            puts "CLOCKS FAIL: spare cluster $cluster lies nearest to leaf $leaf_name with $sinks sinks, above $spare_leaf_limit"
+            set status 1
+        }
+    }
+}
+
+puts ""
+if {$status} {
+    puts "CLOCKS FAIL at the $corner corner"
+} else {
+    puts "CLOCKS DONE at the $corner corner"
+}
 exit $status

@@ -78,7 +78,7 @@ run_check() {
             "$OUT/sg13g2_stdcell_delayed.v" "$CELLS/sg13g2_udp.v" \
             "$SRAM/$SRAM_NAME.v" "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
             "$ROOT/tests/reset_xcheck_tb.sv" > "$folder/compile.log" 2>&1; then
-        grep -v 'sorry:' "$folder/compile.log" | head -20
+        grep -v 'sorry:' "$folder/compile.log" | head -20 || true
         echo "XCHECK FAIL: $name does not compile (see $folder/compile.log)"
         return 1
     fi

@@ -267,6 +267,27 @@ def clock_port(netlist, instance):
     return None
 
 
+# Spare flops stay off the chains with open outputs and tied inputs
+def tied(netlist, net):
+    if net is None:
+        return False
+    if re.match(r"\d*'[bB][01]+$", net):
+        return True
+    driver = netlist.drivers.get(net)
+    return driver is not None and re.match(r"sg13g2_tie(lo|hi)$", netlist.cell(driver[0])) is not None
+
+
+def spare_faults(netlist, instance, outputs):
+    faults = []
+    for pin, direction in sorted(netlist.pins.get(netlist.cell(instance), {}).items()):
+        net = netlist.pin_net(instance, pin)
+        if direction == "output" and net is not None and (netlist.loads.get(net) or net in outputs):
+            faults.append("drives logic from %s (net %s)" % (pin, net))
+        elif direction == "input" and not tied(netlist, net):
+            faults.append("has input %s not on a tie cell or constant" % pin)
+    return faults
+
+
 # Chains from scan_in[k] to scan_out[k], and the flops left over
 def trace(netlist):
     problems = []
@@ -315,12 +336,23 @@ def trace(netlist):
     flops = [instance for instance in netlist.instances if is_scan_flop(netlist, instance)]
     plain = [instance for instance, (cell, _) in netlist.instances.items()
              if re.match(r"sg13g2_dfr|sg13g2_dll|sg13g2_dlh", cell)]
-    missing = [instance for instance in flops if instance not in placed]
+    leftover = [instance for instance in flops if instance not in placed]
+    missing = [instance for instance in leftover if not instance.startswith("spare_")]
+    outputs = {netlist.find(port) for port, direction in netlist.ports.items() if direction != "input"}
+    spares = 0
+    for instance in leftover:
+        if not instance.startswith("spare_"):
+            continue
+        faults = spare_faults(netlist, instance, outputs)
+        if faults:
+            problems += ["spare flop %s %s" % (instance, fault) for fault in faults]
+        else:
+            spares += 1
     if missing:
         problems.append("%d scan flops are on no chain, for example %s" % (len(missing), missing[0]))
     if plain:
         problems.append("%d flops or latches without scan, for example %s" % (len(plain), plain[0]))
-    return chains, len(flops), problems
+    return chains, len(flops), spares, problems
 
 
 def main():
@@ -331,14 +363,14 @@ def main():
         print("SCAN FAIL: no module rxbf_slice in %s" % netlist_path)
         return 1
     unknown = sorted({cell for cell, _ in netlist.instances.values() if cell not in pins})
-    chains, total, problems = trace(netlist)
+    chains, total, spares, problems = trace(netlist)
     with open(report, "w") as handle:
         for index, length, inverted, clock in chains:
             handle.write("%d %d %d %s\n" % (index, length, inverted, clock))
     for index, length, inverted, clock in chains:
         print("chain %d: %d flops on %s%s" % (index, length, clock, ", inverted" if inverted else ""))
-    print("%d scan flops in the netlist, %d on chains; cells without a model: %s"
-          % (total, sum(c[1] for c in chains), ", ".join(unknown) or "none"))
+    print("%d scan flops in the netlist, %d on chains, %d spare flops with open outputs and tied inputs; "
+          "cells without a model: %s" % (total, sum(c[1] for c in chains), spares, ", ".join(unknown) or "none"))
     for problem in problems:
         print("SCAN FAIL: %s" % problem)
     return 1 if problems else 0
@@ -386,7 +418,9 @@ run_check() {
             "$design" "$OUT/sg13g2_stdcell_delayed.v" "$CELLS/sg13g2_udp.v" \
             "$SRAM/$SRAM_NAME.v" "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
             "$ROOT/tests/scan_shift_tb.sv" > "$folder/compile.log" 2>&1; then
-        grep -v 'sorry:' "$folder/compile.log" | head -20
+        # head closes the pipe early, which pipefail would turn into an
+        # exit without the verdict line
+        grep -v 'sorry:' "$folder/compile.log" | head -20 || true
         echo "SCAN FAIL: $name does not compile (see $folder/compile.log)"
         return 1
     fi
@@ -402,6 +436,8 @@ run_check() {
     fi
     if [ "$status" -eq 0 ]; then
         echo "SCAN PASS: $name"
+    else
+        echo "SCAN FAIL: $name"
     fi
     return $status
 }
