@@ -12,7 +12,7 @@ SIM_THREADS ?= 4
 
 export TMPDIR ?= /tmp
 
-.PHONY: all loop-check ci ci-function ci-layout script-tests checks cases model-test bench function mutants early floorplan-check signoff picture clean
+.PHONY: all flows loop-check ci ci-function ci-layout script-tests checks cases model-test bench function mutants early floorplan-check signoff picture clean
 
 all: ci
 
@@ -42,6 +42,7 @@ mutants:
 include flow/flow.mk
 include eco/sat.mk
 include eco/sat_layout.mk
+include lp/lp.mk
 
 early: place
 	signoff run $(CONFIG) --early $(FLOW_PLACED_ODB) --out build/signoff/early
@@ -67,43 +68,65 @@ ci-function: model-test script-tests sat-src
 script-tests:
 	bash tests/def_wires/run.sh
 
+# The flow through global placement is release 1.2's
 ci-layout:
-	$(MAKE) place
-	$(MAKE) early
-	$(MAKE) floorplan-check
+	$(MAKE) lp-place
+	$(MAKE) lp-early
+	$(MAKE) lp-floorplan-check
 
 # --------------------------------------------------------------------------
 # Full sign-off and hand-off views
 # --------------------------------------------------------------------------
 
 # Every check runs, and the target fails at the end if any of them failed.
-# RECORD=--record writes the run's figures to runs/signoff.csv. Release 1.0
-# and its ECO, release 1.1, are signed off side by side with half the
-# threads each, while the project's own checks run on both final databases.
+# RECORD=--record writes the run's figures to runs/signoff.csv. The flows
+# of release 1.0 and release 1.2 run side by side with seven threads each,
+# release 1.1's ECO follows release 1.0, and the three sign-off runs then
+# share the machine while the project's own checks run on each final
+# database.
 RECORD       ?=
-SIGNOFF_JOBS ?= $(shell echo $$(( $(THREADS) / 2 > 0 ? $(THREADS) / 2 : 1 )))
+FLOW_THREADS ?= 7
+SIGNOFF_JOBS ?= 4
 
-signoff: views sat-views sat-synth
+flows:
+	mkdir -p build
+	status=0; \
+	$(MAKE) --no-print-directory views sat-views sat-synth THREADS=$(FLOW_THREADS) > build/flows_10_11.log 2>&1 & release10=$$!; \
+	$(MAKE) --no-print-directory lp-views LP_THREADS=$(FLOW_THREADS) > build/flows_12.log 2>&1 & release12=$$!; \
+	wait $$release10 || status=1; \
+	wait $$release12 || status=1; \
+	tail -5 build/flows_10_11.log build/flows_12.log; \
+	exit $$status
+
+signoff: flows
 	mkdir -p build/checks
 	status=0; \
-	{ $(MAKE) --no-print-directory checks > build/checks/checks.log 2>&1; \
-	  echo $$? > build/checks/checks.status; \
-	  $(MAKE) --no-print-directory checks CHECK_RESULTS=$(SAT_RESULTS) CHECK_VIEWS=$(SAT_VIEW_DIR) \
-	      CHECK_CONFIG=$(SAT_CONFIG) > build/checks/checks_sat.log 2>&1; \
-	  echo $$? > build/checks/checks_sat.status; } & checks=$$!; \
+	{ for release in 10 sat lp; do \
+	      case $$release in \
+	          10)  args="" ;; \
+	          sat) args="CHECK_RESULTS=$(SAT_RESULTS) CHECK_VIEWS=$(SAT_VIEW_DIR) CHECK_CONFIG=$(SAT_CONFIG)" ;; \
+	          lp)  args="CHECK_RESULTS=$(LP_ECO_RESULTS) CHECK_VIEWS=$(LP_VIEW_DIR) CHECK_CONFIG=$(LP_CONFIG)" ;; \
+	      esac; \
+	      $(MAKE) --no-print-directory checks $$args > build/checks/checks_$$release.log 2>&1; \
+	      echo $$? > build/checks/checks_$$release.status; \
+	  done; } & checks=$$!; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(RECORD) --out build/signoff/$(DESIGN) \
-	    > build/checks/signoff.log 2>&1 & release10=$$!; \
+	    > build/checks/signoff_10.log 2>&1 & release10=$$!; \
 	signoff run $(SAT_CONFIG) -j $(SIGNOFF_JOBS) $(RECORD) --out build/signoff/$(DESIGN)_sat \
 	    > build/checks/signoff_sat.log 2>&1 & release11=$$!; \
+	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) $(RECORD) --out build/signoff/$(DESIGN)_lp \
+	    > build/checks/signoff_lp.log 2>&1 & release12=$$!; \
 	wait $$release10 || status=1; \
 	wait $$release11 || status=1; \
+	wait $$release12 || status=1; \
 	wait $$checks; \
-	echo "== sign-off, release 1.0"; cat build/checks/signoff.log; \
-	echo "== sign-off, release 1.1"; cat build/checks/signoff_sat.log; \
-	echo "== project checks, release 1.0"; cat build/checks/checks.log; \
-	echo "== project checks, release 1.1"; cat build/checks/checks_sat.log; \
-	grep -qx 0 build/checks/checks.status || status=1; \
-	grep -qx 0 build/checks/checks_sat.status || status=1; \
+	for release in 10 sat lp; do \
+	    echo "== sign-off, $$release"; cat build/checks/signoff_$$release.log; \
+	done; \
+	for release in 10 sat lp; do \
+	    echo "== project checks, $$release"; cat build/checks/checks_$$release.log; \
+	    grep -qx 0 build/checks/checks_$$release.status || status=1; \
+	done; \
 	exit $$status
 
 # The project's own checks on a final database, its netlist and its

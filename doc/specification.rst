@@ -616,3 +616,160 @@ them, between two registers of that link, so that chain grows by two and no
 chain end moves. In release 1.1, ``clk`` has 404 ungated registers and 7,127
 sinks in all, against 402 and 7,125 in section 7.4. The integration notes give the chain lengths of both
 releases, and the die must regenerate its scan patterns for release 1.1.
+
+12 Release 1.2
+==============
+
+12.1 Power of release 1.1
+-------------------------
+
+Sixteen slices per die draw about 0.87 W on the workload, and release 1.2
+brings a slice from 54.3 mW to at most 47.0 mW, of which at most 15.0 mW is
+clock power, with exactly the function of release 1.1. The figures are the
+sign-off run's, on the whole workload run at the typical corner.
+
+The following table gives release 1.1's power by group (run 13). The clock
+group holds every cell whose output carries a clock, with the switching of
+the clock nets, so the flops' clock pins count there. The flops' own
+internal power stays in the sequential group.
+
+.. table:: Power of release 1.1 by group, run 13
+
+   ================ ======== ========== ========== ========
+   group            mW       internal   switching  leakage
+   ================ ======== ========== ========== ========
+   clock            22.28    16.02      6.25       0.004
+   sequential       16.74    15.47      1.26       0.006
+   combinational    9.72     3.14       6.57       0.008
+   SRAMs            5.58     5.55       0.02       0.003
+   total            54.31
+   ================ ======== ========== ========== ========
+
+By unit, the four echo lanes take 19.5 mW (5.6 of it in their SRAMs),
+``column_sum`` 4.9 mW, ``delay_select`` 3.2 mW and the clock tree's own cells
+21.7 mW. The following table splits the clock cells.
+
+.. table:: Clock cells of release 1.1, run 13
+
+   ============================ ================= ======= ======== =========
+   cells                        cell              count   mW       uW each
+   ============================ ================= ======= ======== =========
+   trunk buffers                ``buf_16``        1,235   8.90     7.2
+   leaves behind clock gates    ``buf_16``        928     4.80     5.2
+   balancing delay buffers      ``buf_16``        222     3.94     17.8
+   leaves of ungated flops      ``buf_16``        185     3.46     18.7
+   clock gates                  ``slgcp_1``       319     0.77     2.4
+   dummy loads                  mixed             233     0.40
+   ============================ ================= ======= ======== =========
+
+The plan had assumed about 900 leaf buffers at about 18 uW each. The tree
+holds 2,583 ``buf_16`` at 8.2 uW on average, and only 1,113 of them are
+leaves. Each of the 319 gated nets has its own tree, whose root, branch
+levels and balancing delays are built from the tree builder's root buffer,
+so most of the clock power lies in the trunks and delays of small gated
+trees. The lever is therefore the size of every tree buffer, not of the
+leaves alone, and then the number of trunk and delay buffers.
+
+12.2 Clock tree for power
+-------------------------
+
+Release 1.2 builds the tree from ``sg13g2_buf_4`` and ``sg13g2_buf_8``, with
+``buf_4`` as the root buffer of every gated net and as the leaf buffer. The
+kit's fanout limit of 8 binds clock nets, so a leaf keeps at most eight
+sinks. Trunk repeaters stand every 200 um, and the tree builder adds no
+dummy loads. The clock gates stay as they are, since the RTL is locked.
+
+The following table gives the trials, each after the tree and timing repair
+on the placed database, with the flow's power estimate (typical corner,
+placement parasitics, data toggling at 0.1 a cycle and clocks ungated). The
+estimate read 15.5 mW of clock power on release 1.0's tree, where sign-off
+measured 22.3 mW, so it serves to compare trees only.
+
+.. table:: Clock tree trials of release 1.2
+
+   ======= ================================== ============ ========= ========== =========
+   trial   tree buffers                       clock mW     hold      insertion  setup
+                                              (estimate)   cells     slow, ns   ns
+   ======= ================================== ============ ========= ========== =========
+   1.0     ``buf_16`` only                    15.5         1,539     2.8 to 3.2 +0.008
+   A       ``buf_4``, ``buf_8``, root 16      12.3         1,776     3.0 to 3.5 +0.065
+   B       ``buf_4``, root 8                  8.3          1,902     3.4 to 3.8 +0.061
+   C       ``buf_2`` leaves, root 16          12.3         1,735     3.0 to 3.5 +0.037
+   D       ``buf_4`` only                     6.3          1,892     3.9 to 4.5 +0.030
+   E       ``buf_4``, ``buf_8``, root 4,      6.3          1,622     2.8 to 3.3 +0.020
+           no dummy loads, 200 um
+   ======= ================================== ============ ========= ========== =========
+
+Trial E is kept. Its insertion is the shortest of the power trees, so it
+also needs the fewest hold cells.
+
+12.3 SRAM clock pins
+--------------------
+
+After the tree is built, each SRAM's two clock pins move up the tree to the
+highest net that starts at most 0.45 ns before their own leaf, within the
+0.5 ns that section 10 allows, and keeps room for both pins under the
+fanout limit. The SRAM read paths gain that time, and the hold at the SRAM
+inputs needs fewer delay cells. The SRAM input setup has more than 7 ns of
+slack, so it does not bound the advance.
+
+12.4 Hold, sizing and modes
+---------------------------
+
+The flow repairs the functional mode with ``scan_en`` held low, as sign-off
+times it, so no cell is sized for a scan-enable path at 10 ns. The scan
+hops, which only the shift mode times, get their hold repair in a second
+pass with the shift constraints at 40 ns, after the tree and again after
+routing. Hold is repaired with ``sg13g2_dlygate4sd3_1`` delay cells, as in
+release 1.0, so the hold cells fall with the shorter unshared insertion
+rather than with a change of cell. Power recovery after hold repair
+(downsizing on paths with slack) is off in release 1.2: with a 0.3 ns margin
+it saved 0.47 mW of the flow's estimate, about 0.2 mW at the workload's
+activity, and took the worst setup path from +0.020 to -0.016 ns, which the
+worst paths must not lose.
+
+12.5 Spare cells
+----------------
+
+Release 1.2 carries spare cells, so that the next functional change can be
+made in the metal layers alone. The following table gives one cluster.
+
+.. table:: Spare cluster
+
+   ============================= ============================ =======
+   function                      cell                         count
+   ============================= ============================ =======
+   scan flop with reset          ``sg13g2_sdfrbp_1``          2
+   2-input multiplexer           ``sg13g2_mux2_1``            2
+   NAND2                         ``sg13g2_nand2_1``           4
+   NOR2                          ``sg13g2_nor2_1``            4
+   AOI21                         ``sg13g2_a21oi_1``           2
+   OAI21                         ``sg13g2_o21ai_1``           2
+   inverter                      ``sg13g2_inv_1``             4
+   delay cell                    ``sg13g2_dlygate4sd3_1``     1
+   buffer                        ``sg13g2_buf_4``             1
+   tie low, 8 inputs each        ``sg13g2_tielo``             7
+   ============================= ============================ =======
+
+Clusters stand on the points of a 250 um grid over the core, less the SRAMs
+with their halos and the notch, so that every logic cell has a cluster
+within about 200 um. Each cluster is centred on the clock leaf nearest its
+point that has at most six sinks, so that a spare flop can later join that
+leaf by metal alone and the leaf still keeps the fanout limit. Every input is
+tied low, the outputs are open, and the flops' clock pins are tied, so they
+draw no clock power. The cells are named ``spare_<cluster>_<cell>_<n>``, are
+placed after the clock tree and held through every later repair. The spare
+flops are on no scan chain. The project's chain checks pass over a spare
+flop only when its outputs are open and its inputs tied, and count it. The
+integration notes list the clusters and their places.
+
+12.6 Floorplan and sign-off
+---------------------------
+
+Release 1.2 keeps release 1.0's floorplan as it is: outline, notch, pins and
+pin order, SRAM places, halos, grid and supply pins. Its sign-off
+configuration keeps ports, pins, pin order and outline from release 1.1's
+final database, whose own sign-off held them to release 1.0's, and leaves
+placement free. Its goals are the two power figures of section 12.1. The
+equivalence check proves the final netlist against the synthesized patched
+copy, whose spare cells have no load.
