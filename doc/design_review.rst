@@ -14,9 +14,14 @@ requirements and the plan, and whose task was to break it with worked cases.
 A second review of the plan added S1 and S2. A review of release 1.1's
 change, by a reviewer who had only the requirements and the changed
 specification, added V1 onward, and the review of the ECO's plan added E1
-to E5. Each finding below gives the failing case, its
-severity, the fix in the specification, and the bench run or flow run that
-covers it. Bench runs are named by their ``+test`` argument.
+to E5. A review of release 1.2's change, by a reviewer who had only the
+requirements and the changed specification, added L1 onward, and the review
+of release 1.2's plan added P1 to P5. That review also found that a 5%
+derate on each side gives about 100 ps of unshared variation per nanosecond
+of insertion, not 50 ps. Each finding
+below gives the failing case, its severity, the fix in the specification,
+and the bench run or flow run that covers it. Bench runs are named by their
+``+test`` argument.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -177,6 +182,71 @@ covers it. Bench runs are named by their ``+test`` argument.
      - Views of the ECO written into the 1.0 views folder, or a reuse of the flow variant ``eco``, break release 1.0's ``rebuilt`` check.
      - The ECO runs in its own build folder and flow variant (``sat``), and its views are written to and committed in a folder of their own.
      - sign-off ``rebuilt`` of both releases
+   * - L1
+     - serious
+     - Section 12.5 centres each spare cluster on the nearest clock leaf with at most six sinks, and most leaves lie behind a clock gate (928 of the 1,113 leaves of release 1.1). A SAT flag remade by metal alone on a spare flop whose leaf is behind channel 1's output-stage gate is clocked only while ``adc1_valid`` is high, so a STATUS write that clears the flag between records is lost. Ungated leaves with room are few, so two grid points can also pick the same leaf, and four spare flops then share room for two.
+     - Not changed in release 1.2. Section 12.5 states that a cluster's leaf is often a gated one, that no leaf serves two clusters, and that a spare flop which needs the free-running clock takes the cluster's ``buf_4`` as its own leaf, joined by metal to a trunk net of the ungated tree with a free load. The integration notes give each cluster's leaf.
+     - spare cluster table of release 1.2 (``views_lp``), the project's clock report
+   * - L2
+     - minor
+     - A metal-only change cannot add a cell, and a cluster holds no antenna diode. Release 1.1's own change needed a diode at the far end of channel 0's event net of about 900 um. The same net built from spare cells by metal alone has no diode to take, so its antenna repair is left to layer changes that section 12.5 does not provide for.
+     - Not changed in release 1.2. Section 12.5 states that a metal-only change repairs a long new net by a jump to a higher metal layer near its gate, since it cannot add a diode.
+     - open
+   * - L3
+     - minor
+     - A grid point inside an SRAM's halo or the notch is dropped, not moved. An SRAM of 264,167 um2 is at least 554 um long with its halo. Where a grid row falls just inside the halo, a cell at the middle of that long edge lies up to 250 um from the next row and 125 um along it, about 280 um from a cluster against the 200 um of section 12.5. Centring a cluster on a leaf can move it further still.
+     - Not changed in release 1.2. Section 12.5 gives the 280 um along the long SRAM edges as the exception to the 200 um.
+     - spare cluster table of release 1.2 (``views_lp``)
+   * - L4
+     - minor
+     - Section 12.3 bounds the SRAM clock advance by a 0.5 ns that section 10 is said to allow, but section 10 has no such figure, and neither section names the corner of the 0.45 ns. The fast-corner insertion is about 45% of the slow one (1.244 against 2.771 ns mean), so 0.45 ns taken at the fast corner is about 1.0 ns at the slow corner. With the 5% late derate on the capture register's path below the shared net, a 0.45 ns advance costs the read-data capture register 0.47 ns of hold plus the 0.05 ns uncertainty, and the document gives no minimum SRAM clock to data out to show that it holds. The read path gains 0.43 ns, not 0.45 ns.
+     - Section 10 gains a row for the SRAM clock advance, up to 0.5 ns at the slow corner and bounded by the read-data capture hold at the fast corner. Section 12.3 names the corner and gives the advance of the placed database, 0.27 to 0.39 ns.
+     - sign-off hold at the fast corner (read-data capture registers) of release 1.2
+   * - L5
+     - minor
+     - Release 1.1's groups other than the clock add to 16.74 + 9.72 + 5.58 = 32.04 mW, so a run that meets the clock goal of 15.0 mW draws 47.04 mW against the 47.0 mW goal. Trial E also needs 1,622 hold cells against 1,539 on release 1.0's tree, although section 12.4 says that the hold cells fall. The ``buf_4`` leaves give slower edges at the flop clock pins, and section 12.1 counts that internal power in the sequential group, so the other groups rise rather than fall.
+     - Both figures stay the specification's goals. Section 12.4 gives the hold cells of the kept tree with the SRAM advance, 1,491 against 1,539 on release 1.0's tree. The sequential group is measured, not assumed, in the run record that compares the releases.
+     - sign-off ``power`` and ``goals`` of release 1.2
+   * - L6
+     - minor
+     - The rows of the table of clock cells give 1,235 + 928 + 222 + 185 = 2,570 ``buf_16`` cells, while the text gives 2,583, of which 1,113 are leaves, so 13 trunk or delay buffers are missing from the table. The table's power adds to 22.27 mW, which is the whole clock group, while the split by unit gives 21.7 mW to the clock tree's own cells.
+     - The table of clock cells lists the 13 dummy-load and root ``buf_16`` cells and the smaller dummy loads in rows of their own, so that its counts add to 2,583 and its power to the clock group. The split by unit names the cells that the tree builder added, without the clock gates.
+     - ``scripts/power_groups.py`` on run 13's sign-off power
+   * - L7
+     - minor
+     - Section 12.6 says that the spare cells of the equivalence reference have no load, but the reference is synthesized and the spare cells are placed after the clock tree, so it has none. With some 50 grid points left outside the SRAMs and the notch, the final netlist holds about 100 spare flops that have no counterpart, and a check that matches registers reports them as unmatched.
+     - Section 12.6 states that the reference has no spare cells and that the final netlist's spare cells have no load and no counterpart in it.
+     - sign-off ``equiv`` of release 1.2
+   * - L8
+     - minor
+     - Release 1.2 synthesizes and stitches the patched copy again with placement free, so its chains differ from those of release 1.1, where the two flags went between two registers of the nearest link on the 1.0 database. If the stitching balances the 7,119 ``clk`` flops, the chains are 2,373 each instead of one chain grown by two. The insertion also moves (2.8 to 3.3 ns for trial E), so the Liberty views change. Section 12 says none of this, and a die that keeps its 1.1 patterns fails good parts.
+     - Section 12.7 states that the chains change in order and length, that the die regenerates its scan patterns, and which views change. The integration notes give the chains of the three releases.
+     - the project's scan-shift check on release 1.2, integration notes
+   * - P1
+     - serious
+     - The plan grew leaf clusters to 16 to 24 flops. The kit's fanout limit of 8 binds clock nets too, so every leaf fails sign-off ``electrical``, and a ``buf_2`` with 24 flops (about 70 fF of pins and wire) also fails the 150 ps clock-pin slew of ``clocks``.
+     - A leaf keeps at most eight sinks, and the saving comes from the size of every tree buffer (section 12.2).
+     - sign-off ``electrical`` and ``clocks`` of release 1.2, the clock report's leaf table
+   * - P2
+     - serious
+     - About 75 spare scan flops on no chain make the project's floorplan and scan-shift checks fail, since both take every sequential cell as a flop that must be on a chain.
+     - The chain checks pass over a ``spare_*`` flop only when its outputs are open and its inputs tied, and count it, so that a real flop left off a chain still fails.
+     - floorplan and scan-shift checks on the 1.2 database, each seen to fail with a spare flop's output joined to logic (faults ``spare_joined_floorplan`` and ``spare_joined_scan``)
+   * - P3
+     - serious
+     - With both flows side by side, rebuilding release 1.1 removes and copies its patched sources again, and a 1.2 flow that read that copy would lose its files mid-stage or synthesize again.
+     - Release 1.2 has its own patched copy, made again only when the content of the patch or a copied source changes.
+     - the stage log of release 1.2 in the closing run, with one synthesis
+   * - P4
+     - serious
+     - The whole close (two flows, the ECO, three sign-off runs, the checks, the record and the release run) does not fit one working session.
+     - The close takes two landings: the recorded ``make signoff`` from a fresh clone, then the release run in the same tree.
+     - the closing run's record
+   * - P5
+     - serious
+     - A later metal-only change that uses a spare flop must join its clock pin to ``clk``. With every leaf at eight sinks the join fails ``electrical``, and a copied leaf driver or a hold buffer on the new scan hop is a new cell.
+     - The leaf nearest each cluster keeps at most six sinks, and each cluster holds one delay cell and one ``buf_4``.
+     - the clock report's cluster lines and the spare cluster table of release 1.2
 
 2 Open points
 =============

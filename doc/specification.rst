@@ -524,6 +524,9 @@ The following table gives the budgets at the slow corner with 5% derate.
    clock crossings                at most 10 ns, clock latency ignored, no hold check
    hold at SRAM inputs            0.92 to 1.04 ns at the slow corner, 0.40 ns at the
                                   fast corner, met by hold buffering after the tree
+   SRAM clock advance             up to 0.5 ns ahead of the flops' leaves at the slow
+                                  corner (release 1.2). The read-data capture hold at
+                                  the fast corner bounds it, and sign-off times it
    ============================== ===================================================
 
 11 Release 1.1
@@ -646,8 +649,9 @@ internal power stays in the sequential group.
    ================ ======== ========== ========== ========
 
 By unit, the four echo lanes take 19.5 mW (5.6 of it in their SRAMs),
-``column_sum`` 4.9 mW, ``delay_select`` 3.2 mW and the clock tree's own cells
-21.7 mW. The following table splits the clock cells.
+``column_sum`` 4.9 mW, ``delay_select`` 3.2 mW and the cells that the tree
+builder added 21.7 mW (the clock gates stay in their units). The following
+table splits the clock group.
 
 .. table:: Clock cells of release 1.1, run 13
 
@@ -658,8 +662,10 @@ By unit, the four echo lanes take 19.5 mW (5.6 of it in their SRAMs),
    leaves behind clock gates    ``buf_16``        928     4.80     5.2
    balancing delay buffers      ``buf_16``        222     3.94     17.8
    leaves of ungated flops      ``buf_16``        185     3.46     18.7
+   dummy loads                  ``buf_16``        12      0.17     14.4
+   root                         ``buf_16``        1       0.03     30.2
    clock gates                  ``slgcp_1``       319     0.77     2.4
-   dummy loads                  mixed             233     0.40
+   dummy loads                  smaller cells     221     0.21
    ============================ ================= ======= ======== =========
 
 The plan had assumed about 900 leaf buffers at about 18 uW each. The tree
@@ -707,9 +713,11 @@ also needs the fewest hold cells.
 --------------------
 
 After the tree is built, each SRAM's two clock pins move up the tree to the
-highest net that starts at most 0.45 ns before their own leaf, within the
-0.5 ns that section 10 allows, and keeps room for both pins under the
-fanout limit. The SRAM read paths gain that time, and the hold at the SRAM
+highest net that starts at most 0.45 ns before their own leaf at the slow
+corner, within the 0.5 ns of section 10, and that keeps room for both pins
+under the fanout limit. The advance is 0.27 to 0.39 ns on the placed
+database, and about half of that at the fast corner, where the read-data
+capture registers see it as hold. The SRAM read paths gain that time, and the hold at the SRAM
 inputs needs fewer delay cells. The SRAM input setup has more than 7 ns of
 slack, so it does not bound the advance.
 
@@ -722,7 +730,9 @@ hops, which only the shift mode times, get their hold repair in a second
 pass with the shift constraints at 40 ns, after the tree and again after
 routing. Hold is repaired with ``sg13g2_dlygate4sd3_1`` delay cells, as in
 release 1.0, so the hold cells fall with the shorter unshared insertion
-rather than with a change of cell. Power recovery after hold repair
+rather than with a change of cell. With the SRAM clocks advanced, the tree
+stage needs 1,491 hold cells, against 1,539 on release 1.0's tree and 1,622
+on trial E alone. Power recovery after hold repair
 (downsizing on paths with slack) is off in release 1.2: with a 0.3 ns margin
 it saved 0.47 mW of the flow's estimate, about 0.2 mW at the workload's
 activity, and took the worst setup path from +0.020 to -0.016 ns, which the
@@ -752,10 +762,18 @@ made in the metal layers alone. The following table gives one cluster.
    ============================= ============================ =======
 
 Clusters stand on the points of a 250 um grid over the core, less the SRAMs
-with their halos and the notch, so that every logic cell has a cluster
-within about 200 um. Each cluster is centred on the clock leaf nearest its
-point that has at most six sinks, so that a spare flop can later join that
-leaf by metal alone and the leaf still keeps the fanout limit. Every input is
+with their halos and the notch, which gives 39 clusters. Every logic cell
+has a cluster within about 200 um, except along the long edges of the SRAMs,
+where a grid row falls inside a halo and the nearest cluster can be about
+280 um away. Each cluster is centred on the clock leaf nearest its point
+that has at most six sinks, and no leaf serves two clusters, so that a
+spare flop can later join that leaf by metal alone and the leaf still keeps
+the fanout limit. Most leaves lie behind a clock gate, so a cluster's leaf
+is often a gated one. A spare flop that needs the free-running clock takes
+the cluster's ``buf_4`` as its own leaf, joined by metal to a trunk net of
+the ungated tree with a free load. A metal-only change cannot add an antenna
+diode, so a long new net is repaired by a jump to a higher metal layer near
+its gate. Every input is
 tied low, the outputs are open, and the flops' clock pins are tied, so they
 draw no clock power. The cells are named ``spare_<cluster>_<cell>_<n>``, are
 placed after the clock tree and held through every later repair. The spare
@@ -772,4 +790,15 @@ configuration keeps ports, pins, pin order and outline from release 1.1's
 final database, whose own sign-off held them to release 1.0's, and leaves
 placement free. Its goals are the two power figures of section 12.1. The
 equivalence check proves the final netlist against the synthesized patched
-copy, whose spare cells have no load.
+copy. That netlist has no spare cells, and the spare cells of the final
+netlist have no load and no counterpart in it.
+
+12.7 Chains and views
+---------------------
+
+Release 1.2 is synthesized, stitched and placed again, so its scan chains
+differ from release 1.1's in order and length, and the die must regenerate
+its scan patterns. The chains keep their ports and clocks. The GDS, the
+netlists, the SPEF and the timing models change. The LEF keeps the outline,
+the pins and their order of release 1.1, so a die planned with the 1.1
+abstract takes the 1.2 slice in place.

@@ -4,6 +4,7 @@
 
 # Release 1.0's settings on the patched copy, with the changes below
 LP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+LP_SRC  ?= $(abspath $(LP_ROOT)/../build/lp/src)
 include $(LP_SRC)/flow/config.mk
 
 # ==========================================================================

@@ -29,7 +29,8 @@ ORFS_LP = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 
 # Release 1.1's sat-src replaces its copy on every run. This copy is made
 # again only when the patch or a copied source changes, so that a running
-# 1.2 flow keeps its files.
+# 1.2 flow keeps its files. Its design description names this copy and the
+# release 1.2 flow settings.
 LP_CONTENT = cat $(SAT_PATCH) | sha1sum; \
 	find $(SAT_SOURCES) -type f -print0 | LC_ALL=C sort -z | xargs -0 sha1sum
 
@@ -42,6 +43,8 @@ lp-src:
 	    rm -rf $(LP_SRC) && mkdir -p $(LP_SRC) && \
 	    cp -R $(SAT_SOURCES) $(LP_SRC)/ && \
 	    patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(LP_SRC) -i $(SAT_PATCH) && \
+	    sed -i -e 's#"build/sat/src/flow/config.mk"#"lp/config.mk"#' -e 's#build/sat/src/#build/lp/src/#g' \
+	        $(LP_SRC)/design.json && \
 	    echo $$content > $(LP_SRC)/.content; \
 	fi
 
@@ -98,11 +101,13 @@ lp-write-views:
 	$(MAKE) --no-print-directory write-views VIEW_DIR=$(LP_VIEW_DIR) \
 	    FLOW_FINAL_ODB=$(LP_FINAL_ODB) FLOW_FINAL_GDS=$(LP_FINAL_GDS) \
 	    FLOW_FINAL_RESULTS=$(LP_ECO_RESULTS)
+	SPARE_ODB=$(LP_FINAL_ODB) SPARE_TABLE=$(LP_VIEW_DIR)/spare_cells.rst \
+	    openroad -exit -no_init -threads 1 scripts/spare_cells.tcl
 
 lp-update-views:
 	mkdir -p views_lp
 	cp $(LP_VIEW_DIR)/rxbf_slice.lef $(VIEW_MODELS:%=$(LP_VIEW_DIR)/rxbf_slice_%.lib) \
-	    $(LP_VIEW_DIR)/chain_pins.rst views_lp/
+	    $(LP_VIEW_DIR)/chain_pins.rst $(LP_VIEW_DIR)/spare_cells.rst views_lp/
 
 lp-floorplan-check: lp-place
 	FLOORPLAN_ODB=$(LP_PLACED_ODB) openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl

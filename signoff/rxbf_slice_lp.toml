@@ -128,3 +128,7 @@ built     = "build/views_lp/rxbf_slice_*.lib"
 [[rebuilt]]
 committed = "views_lp/chain_pins.rst"
 built     = "build/views_lp/chain_pins.rst"
+
+[[rebuilt]]
+committed = "views_lp/spare_cells.rst"
+built     = "build/views_lp/spare_cells.rst"
