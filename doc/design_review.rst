@@ -205,7 +205,7 @@ and the bench run or flow run that covers it. Bench runs are named by their
    * - L5
      - minor
      - Release 1.1's groups other than the clock add to 16.74 + 9.72 + 5.58 = 32.04 mW, so a run that meets the clock goal of 15.0 mW draws 47.04 mW against the 47.0 mW goal. Trial E also needs 1,622 hold cells against 1,539 on release 1.0's tree, although section 12.4 says that the hold cells fall. The ``buf_4`` leaves give slower edges at the flop clock pins, and section 12.1 counts that internal power in the sequential group, so the other groups rise rather than fall.
-     - Both figures stay the specification's goals. Section 12.4 gives the hold cells of the kept tree with the SRAM advance, 1,491 against 1,539 on release 1.0's tree. The sequential group is measured, not assumed, in the run record that compares the releases.
+     - Both figures stay the specification's goals. Section 12.4 gives the hold cells of the kept tree with the SRAM advance, 1,491 and 17 in the two passes against 1,539 on release 1.0's tree. The sequential group is measured, not assumed, in the run record that compares the releases.
      - sign-off ``power`` and ``goals`` of release 1.2
    * - L6
      - minor

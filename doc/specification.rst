@@ -731,8 +731,9 @@ pass with the shift constraints at 40 ns, after the tree and again after
 routing. Hold is repaired with ``sg13g2_dlygate4sd3_1`` delay cells, as in
 release 1.0, so the hold cells fall with the shorter unshared insertion
 rather than with a change of cell. With the SRAM clocks advanced, the tree
-stage needs 1,491 hold cells, against 1,539 on release 1.0's tree and 1,622
-on trial E alone. Power recovery after hold repair
+stage needs 1,491 hold cells in the functional pass and 17 in the shift
+pass, against 1,606 and 16 on trial E alone and 1,539 on release 1.0's tree,
+whose one pass covered both. Power recovery after hold repair
 (downsizing on paths with slack) is off in release 1.2: with a 0.3 ns margin
 it saved 0.47 mW of the flow's estimate, about 0.2 mW at the workload's
 activity, and took the worst setup path from +0.020 to -0.016 ns, which the

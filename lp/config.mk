@@ -11,11 +11,13 @@ include $(LP_SRC)/flow/config.mk
 # Modes
 # ==========================================================================
 
-# Repair sees the function with scan_en held low, as sign-off's func mode
-# does, and the shift mode's hold in a pass of its own after the tree
+# Timing repair from the tree on sees the function with scan_en held low,
+# as sign-off's func mode does, and the shift mode's hold in a pass of its
+# own. Placement keeps scan_en free: a constant net gets no buffer tree, and
+# scan_en was left with 7,530 loads on one net.
 export RXBF_FUNC_SDC  = $(LP_SRC)/constraints/rxbf_slice_func.sdc
-export SDC_FILE       = $(LP_ROOT)/func.sdc
-export RXBF_SDC       = $(SDC_FILE)
+export SDC_FILE       = $(RXBF_FUNC_SDC)
+export RXBF_SDC       = $(LP_ROOT)/func.sdc
 export RXBF_SHIFT_SDC = $(LP_SRC)/constraints/rxbf_slice_shift.sdc
 
 export RXBF_LP_DIR   = $(LP_ROOT)
