@@ -65,6 +65,10 @@ foreach net [$block getNets] {
 # Repair
 # ==========================================================================
 
+# Release 1.2 databases whose tree stage left buffers without a load
+source $::env(RXBF_LP_DIR)/sram_clock.tcl
+puts "ECO: [rxbf_remove_empty_clock_buffers] clock buffers without a load removed"
+
 remove_fillers
 global_route -start_incremental
 

@@ -87,6 +87,47 @@ proc rxbf_advance_sram_clocks {} {
             $iterm connect $net
         }
     }
+    rxbf_remove_empty_clock_buffers
     estimate_parasitics -placement
     rxbf_report_sram_clocks after
+}
+
+# A leaf or delay buffer that drove only SRAM clock pins is left without a
+# load once the pins move up. It is removed, and so is each buffer above it
+# that this leaves without a load.
+proc rxbf_remove_empty_clock_buffers {} {
+    set block [ord::get_db_block]
+    set removed 0
+    while {1} {
+        set empty {}
+        foreach inst [$block getInsts] {
+            if {![string match "sg13g2_buf_*" [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+                continue
+            }
+            set net [[$inst findITerm X] getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+                continue
+            }
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {$loads == 0} {
+                lappend empty $inst
+            }
+        }
+        if {[llength $empty] == 0} {
+            break
+        }
+        foreach inst $empty {
+            set net [[$inst findITerm X] getNet]
+            puts "SRAM clock: [$inst getName] removed, no load left on [$net getName]"
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+        }
+    }
+    return $removed
 }
