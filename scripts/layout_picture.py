@@ -22,6 +22,11 @@ unit_colors = {
     "u_column_sum":   0xe377c2,
     "u_delay_select": 0xbcbd22,
     "u_ahb_slave":    0xff7f0e,
+    "clock_buf_4":    0x1f77b4,
+    "clock_buf_8":    0x08306b,
+    "clock_buf_16":   0x000000,
+    "clock_gate":     0x2ca02c,
+    "spare":          0xd62728,
 }
 other_colors = {
     "other":    0xc8c8c8,

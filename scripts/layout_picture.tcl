@@ -18,8 +18,20 @@ foreach blockage [$block getBlockages] {
 # Instances by top-level unit
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
+    set master [[$inst getMaster] getName]
     if {[[$inst getMaster] isBlock]} {
         set unit macro
+    } elseif {[info exists ::env(PICTURE_MODE)] && $::env(PICTURE_MODE) eq "clock"} {
+        # Clock cells by size and spare clusters over grey logic
+        set unit other
+        set output [$inst findITerm X]
+        if {[string match "spare_*" [$inst getName]]} {
+            set unit spare
+        } elseif {[string match "sg13g2_slgcp_*" $master]} {
+            set unit clock_gate
+        } elseif {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+            set unit [string map {sg13g2_ clock_} $master]
+        }
     } else {
         regsub {[./].*} [$inst getName] "" unit
         regsub -all {\\} $unit "" unit
