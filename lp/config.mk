@@ -43,6 +43,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -sink_clustering_buffer sg13g2_buf_4 \
                   -dont_use_dummy_load
 
+# Clock sinks within 150 um of their leaf buffer, so that a buf_4 leaf
+# keeps the 150 ps clock-pin slew at the typical corner
+export RXBF_CLOCK_REACH = 150
+
 # SRAM clock pins up to 0.45 ns ahead of their leaf (section 12.3)
 export RXBF_SRAM_ADVANCE = 0.45
 

@@ -5,6 +5,7 @@
 source $::env(RXBF_FLOW_DIR)/geometry.tcl
 source $::env(RXBF_LP_DIR)/spares.tcl
 source $::env(RXBF_LP_DIR)/sram_clock.tcl
+source $::env(RXBF_LP_DIR)/clock_reach.tcl
 
 # ==========================================================================
 # Clock nets over the fanout limit
@@ -126,6 +127,9 @@ detailed_placement
 # ==========================================================================
 # SRAM clock pins and spare cells
 # ==========================================================================
+
+rxbf_shorten_clock_nets
+rxbf_remove_empty_clock_buffers
 
 set ::clock_tree_built 1
 read_sdc $::env(RXBF_SDC)

@@ -123,7 +123,7 @@ proc rxbf_remove_empty_clock_buffers {} {
         }
         foreach inst $empty {
             set net [[$inst findITerm X] getNet]
-            puts "SRAM clock: [$inst getName] removed, no load left on [$net getName]"
+            puts "CLOCK: [$inst getName] removed, no load left on [$net getName]"
             odb::dbInst_destroy $inst
             odb::dbNet_destroy $net
             incr removed
