@@ -395,3 +395,38 @@ The two flags join chain 1 between two registers of the STATUS and
 geometry block, so no chain end moves, and ``scan_out[1]`` is still driven by
 the same register. The die must take the 1.1 views for timing and LVS, and
 regenerate its scan patterns.
+
+11 Release 1.2
+==============
+
+Release 1.2 implements exactly the function of release 1.1 again, with a
+clock tree built for power and with spare cells, on release 1.0's
+floorplan. The outline, the pins, their order, the SRAM places and the grid
+are those of releases 1.0 and 1.1, so a die planned with the 1.1 abstract
+takes the 1.2 slice in place. The changes for the die are given in the
+following table.
+
+.. table:: Changes from release 1.1 to 1.2
+
+   ============================ ============================================================
+   item                         change
+   ============================ ============================================================
+   power on the workload        40.9 mW in release 1.2 against 54.3 mW in release 1.1,
+                                of which the clock network 8.9 mW against 22.3 mW (run 15)
+   function, registers, ports   unchanged from release 1.1
+   scan chains                  2,373, 2,374, 2,372 and 92 flops on the same ports and
+                                clocks, in a new order, so the die regenerates its scan
+                                patterns
+   ``clk`` insertion            2.60 to 3.30 ns at the slow corner and 1.08 to 1.34 ns at
+                                the fast corner, on the flow's extraction
+   spare cells                  39 clusters of 29 cells, listed in
+                                ``views_lp/spare_cells.rst``
+   views                        ``views_lp/``: LEF, timing models, chain pin order and the
+                                spare cluster table (``make lp-views``); the GDS, netlists
+                                and SPEF are built in ``build/views_lp``
+   ============================ ============================================================
+
+Each spare cluster is centred on a clock leaf that drives at most six sinks,
+so that a later change made in the metal layers alone can clock a spare flop
+from it. The spare cells' inputs are tied low and their outputs are open.
+The die's DRC, LVS and antenna runs see them as ordinary cells.

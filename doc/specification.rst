@@ -685,7 +685,7 @@ kit's fanout limit of 8 binds clock nets, so a leaf keeps at most eight
 sinks. Trunk repeaters stand every 200 um, and the tree builder adds no
 dummy loads. The clock gates stay as they are, since the RTL is locked.
 
-The following table gives the trials, each after the tree and timing repair
+The following table gives the trials of run 14, each after the tree and timing repair
 on the placed database, with the flow's power estimate (typical corner,
 placement parasitics, data toggling at 0.1 a cycle and clocks ungated). The
 estimate read 15.5 mW of clock power on release 1.0's tree, where sign-off
@@ -707,7 +707,12 @@ measured 22.3 mW, so it serves to compare trees only.
    ======= ================================== ============ ========= ========== =========
 
 Trial E is kept. Its insertion is the shortest of the power trees, so it
-also needs the fewest hold cells.
+also needs the fewest hold cells. A clock sink farther than 150 um from its
+leaf buffer moves to the nearest buffer of the same clock domain with room
+under the fanout limit, because branches of the ungated register tree that
+ended on a ``buf_4`` with sinks up to 970 um apart gave 224 ps of clock-pin
+slew at the typical corner in run 15, against 150 ps. In run 15 the slice
+drew 40.92 mW on the workload, of which 8.88 mW is clock power.
 
 12.3 SRAM clock pins
 --------------------
@@ -716,7 +721,7 @@ After the tree is built, each SRAM's two clock pins move up the tree to the
 highest net that starts at most 0.45 ns before their own leaf at the slow
 corner, within the 0.5 ns of section 10, and that keeps room for both pins
 under the fanout limit. The advance is 0.27 to 0.39 ns on the placed
-database, and about half of that at the fast corner, where the read-data
+database of run 14, and about half of that at the fast corner, where the read-data
 capture registers see it as hold. The SRAM read paths gain that time, and the hold at the SRAM
 inputs needs fewer delay cells. The SRAM input setup has more than 7 ns of
 slack, so it does not bound the advance.

@@ -28,9 +28,15 @@ excluded. A dash marks a figure that the run did not reach.
    10  closing run, clean checkout   GDS, sign-off        +0.226 0.00   +0.091  0        0     57.2% routed            +1.653    +1.180
    12  1.1 ECO, held-wire route      ECO, flow report     +0.226 \-     +0.091  0        0     57.2% routed            \-        \-
    13  1.1 closing run               GDS, sign-off        +0.226 0.00   +0.091  0        0     57.2% routed            +1.653    +1.180
+   14  1.2 tree, SRAM clock trials   clock tree           +0.020 \-     +0.146  \-       \-    \-                      \-        \-
+   15  1.2 first full run            GDS, sign-off        +0.514 0.00   +0.095  0        0     55.5% routed            +1.159    +0.764
    === ============================= ==================== ====== ====== ======= ======== ===== ======================= ========= =========
 
-Run 13 is release 1.1's closing run, and run 12 built its ECO on release
+Run 15 is release 1.2's first full run in the working tree, with its sign-off
+(40.92 mW on the workload, failed on the clock-pin slew of seven pins), and
+run 14 holds the trials of its clock tree, SRAM clock advance and power
+recovery at the clock tree stage (figures of the kept trial on the flow's
+placement estimate). Run 13 is release 1.1's closing run, and run 12 built its ECO on release
 1.0's database (its figures are the flow's final report with ``scan_en``
 low; see both records). Run 10 is the closing run, a whole ``make signoff`` from a clean checkout;
 its record run failed only ``rebuilt``, which the release run fixed (see its

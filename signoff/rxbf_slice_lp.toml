@@ -111,7 +111,7 @@ name    = "spare_joined_scan"
 build   = "openroad -exit -no_init -threads 1 scripts/fault_spare_joined.tcl"
 command = "bash scripts/scan_shift.sh build/lp/flow/results/ihp-sg13g2/rxbf_slice/eco/6_final.v"
 says    = "drives logic from Q"
-needs   = ["build/lp/flow/results/ihp-sg13g2/rxbf_slice/eco/6_final.odb"]
+needs   = ["build/lp/flow/results/ihp-sg13g2/rxbf_slice/eco/6_final.odb", "build/lp/flow/results/ihp-sg13g2/rxbf_slice/eco/6_final.v"]
 
 # ==========================================================================
 # Hand-off views of release 1.2

@@ -8,53 +8,57 @@ row of eight delayed and apodized pixels per cycle onto a 28-bit partial-sum
 chain that runs west to east through the sixteen slices of a die. It is
 configured over an AHB-Lite slave on a 50 MHz fabric clock.
 
-<img src="runs/placed.png" width="480" alt="Placed slice, coloured by unit">
+<img src="runs/lp_clock.png" width="480" alt="Release 1.2: clock cells by size and spare clusters">
 
-The picture shows the placed slice of run 10, the closing run (`W` = 12): the
-four SRAMs in two rows facing the logic band, the filters (red and pink), the
-lanes (blue, cyan and the greens) at their SRAMs, and the notch at the
-northeast corner. `runs/routed.png` shows the routed slice of the same run.
+The picture shows release 1.2 (run 15): the four SRAMs in two rows facing the
+logic band, the notch at the northeast corner, the clock tree's `buf_4`
+(light blue) and `buf_8` (dark blue) cells, the clock gates (green) and the
+39 spare clusters (red) over the logic (grey). `runs/placed.png` and
+`runs/routed.png` show the placed units and the routed slice of release 1.0.
 
-Release 1.1 adds the saturation flags SAT0 and SAT1 (STATUS bits 10 and 11)
-as an ECO on release 1.0's final database. Its closing run, run 13 (a clean
-checkout, 8 threads), gave `SIGNOFF PASS` for `rxbf_slice-sat`, and every
-project check passed on both final databases (`runs/13_release_1_1.rst`).
-In the same run release 1.0's configuration failed only `faults`, because
-its fault copies lacked the placed database once the build passed 3 GB;
-the faults now name it. `signoff run --release` then passed for both
-configurations in that tree at commit `3da5f4e`, with nothing pending:
-release 1.1 is **signed off**. Release 1.0 (commit `0d7fb24`)
-passed `signoff run --release` with nothing pending (`runs/11_release.rst`).
+Release 1.2 implements release 1.1's function again with a clock tree built
+for power and with spare cells, on the same floorplan and pins. Its first
+full run, run 15, drew 40.9 mW on the workload against 54.3 mW for release
+1.1 (clock 8.9 mW against 22.3 mW), and its sign-off passed 30 checks but
+failed the clock-pin slew at seven pins, the `faults` copy and the `record`
+row; the slew fix and the `faults` fix are in the flow, and release 1.2 is
+**not signed off** until its closing run (`signoff/pending`). Release 1.1
+adds the saturation flags SAT0 and SAT1 (STATUS bits 10 and 11) as an ECO on
+release 1.0's final database, and is **signed off** at commit `3da5f4e`
+(run 13, `runs/13_release_1_1.rst`). Release 1.0 (commit `0d7fb24`) passed
+`signoff run --release` with nothing pending (`runs/11_release.rst`).
 
 ## Targets and results
 
 The following table gives each target of the specification against the
-measurement of release 1.1 in run 13 (records in `runs/`). Release 1.0's
-figures in run 10 are the same except where the release sections below say
-otherwise.
+measurement of release 1.2 in run 15, its first full run and sign-off in the
+working tree (records in `runs/`). Release 1.1's figures of run 13 are in
+its own section below.
 
-| target | specification | measured in run 13 | source |
+| target | specification | measured in run 15 (release 1.2) | source |
 |---|---|---|---|
-| compute clock `clk` | 100 MHz at 1.08 V, 125 C | +0.226 ns setup slack at the slow corner, extracted (capacitance x1.12), 5% derate | sign-off `slack` |
+| compute clock `clk` | 100 MHz at 1.08 V, 125 C | +0.514 ns setup slack at the slow corner, extracted (capacitance x1.12), 5% derate | sign-off `slack` |
 | fabric clock `hclk` | 50 MHz | met within the setup figure above | sign-off `slack` |
-| hold, both corners | no violation | +0.091 ns (fast corner, capacitance x0.88) | sign-off `slack` |
-| scan shift and capture at 25 MHz | no violation | +21.71 ns setup, +0.091 ns hold, `scan_en` free | sign-off `slack`, mode `shift` |
+| hold, both corners | no violation | +0.095 ns (fast corner, capacitance x0.88) | sign-off `slack` |
+| scan shift and capture at 25 MHz | no violation | +22.65 ns setup, +0.095 ns hold, `scan_en` free | sign-off `slack`, mode `shift` |
 | image of 128 x 512 pixels | at most 8,400 cycles | 8,383 cycles | bench `test=workload` (`bench_image_cycles`) |
 | partial sum in to out | at most 4 cycles | 3 cycles, every row | bench assertion, all runs |
-| filter loops | one cycle, no exception | +1.653 / +1.180 ns at the slow corner, no exception reaches them | `make loop-check` |
-| outline | 1.6:1, notch 1/4 x 1/3 at NE, at most 3,920,000 um2 | 2,503.68 x 1,564.92 um (3,918,059 um2), notch from (1,877.28, 1,043.28) | sign-off `goals`, `scripts/check_floorplan.tcl` |
-| starting utilization | 52% | 51.8% of the fixed L core; 57.2% placed and routed | `scripts/check_floorplan.tcl`, sign-off `placement` |
-| size | about 32,000 cells | 37,242 cells (Yosys trial, W = 12); 59,788 in the flow, 59,864 for the patched copy | runs 01, 10 and 13 |
-| static IR drop | 1.5% per rail for the slice | 0.095%, feeds at assumed TopMetal2 crossings | sign-off `ir` |
-| power on the workload | none given | 54.3 mW (clock 22.3 mW) | sign-off `power` |
-| ECO of release 1.1 | at most 25 cells added and 40 nets rerouted, no 1.0 cell removed or moved | 12 cells and 1 diode added, 28 nets rerouted, none removed or moved | sign-off `frozen`, `goals` |
-| clock tree | none given | `clk` insertion 2.605 to 2.953 ns slow (0.347 spread), 1,706 hold buffers | `scripts/clock_report.tcl`, run 10 record |
+| filter loops | one cycle, no exception | +1.159 / +0.764 ns at the slow corner, no exception reaches them | `make loop-check` |
+| outline | 1.6:1, notch 1/4 x 1/3 at NE, at most 3,920,000 um2 | 2,503.68 x 1,564.92 um (3,918,059 um2), unchanged from release 1.1 | sign-off `goals`, `frozen` |
+| starting utilization | 52% | 51.8% of the fixed L core; 55.5% placed and routed | `scripts/check_floorplan.tcl`, sign-off `placement` |
+| size | about 32,000 cells | 37,242 cells (Yosys trial, W = 12); 59,864 synthesized for release 1.1's function | runs 01 and 15 |
+| static IR drop | 1.5% per rail for the slice | 0.083%, feeds at assumed TopMetal2 crossings | sign-off `ir` |
+| power on the workload (release 1.2) | at most 47.0 mW | 40.92 mW | sign-off `power`, `goals` |
+| clock power (release 1.2) | at most 15.0 mW | 8.88 mW | sign-off `power`, `goals` |
+| clock-pin slew | at most 150 ps (typical) | 224 ps at 7 of 7,211 pins: **failed**, fixed in the flow since run 15 | sign-off `clocks` |
+| clock tree | none given | `clk` insertion 2.602 to 3.304 ns slow (0.701 spread), 1,484 hold cells, leaves at most 8 sinks | `scripts/clock_report.tcl`, run 15 record |
+| spare cells | clusters within about 200 um, leaf at most 6 sinks | 39 clusters of 29 cells, each leaf 3 to 6 sinks | `views_lp/spare_cells.rst`, clock report |
 | DRC and LVS | clean | 0 DRC violations (density left to the die); LVS clean (SRAMs as the kit's black boxes) | sign-off `drc`, `lvs` |
 
 The impulse and full-scale step responses of both filter channels (bench
 runs `filter0` and `filter1`) are bit exact with the reference model on the
 RTL and, through sign-off's `gatesim`, on the synthesized and the final
-netlists.
+netlists of every release (release 1.2: run 15).
 
 ## Status
 
@@ -81,9 +85,22 @@ Open and listed, none of them a sign-off item:
 - Weaknesses found by reasoning are listed in `doc/verification.rst`, among
   them that hold between `clk` and `hclk` is not timed in the `shift` mode,
   so a capture cycle must pulse one clock at a time.
-- The flow times `scan_en` at the functional period, which sign-off does not,
-  so its own final report gives a second figure with `scan_en` held low; only
-  that one agrees with sign-off (run 10 record).
+- The flow of releases 1.0 and 1.1 times `scan_en` at the functional
+  period, which sign-off does not, so its own final report gives a second
+  figure with `scan_en` held low; only that one agrees with sign-off (run 10
+  record). Release 1.2's flow repairs with `scan_en` held low, and its final
+  figure equals sign-off's (+0.514 ns in run 15).
+
+Open for release 1.2 (`signoff/pending`): the clock-pin slew of run 15's
+database (fixed in the flow, its run not yet signed off) and the `record`
+row of the closing run. Weaknesses listed for release 1.2: sinks of gated
+nets that have no other leaf of their domain within 150 um stay on their
+leaf (419 on run 15's tree, none over the slew limit there); the sink moves
+raise the hold cells at the tree stage (1,257 to 1,550 on the same
+placement); power recovery is off (run 14); the spare clusters along the
+long SRAM edges can be 280 um from a cell (design review L3); the
+`spare_joined_scan` fault was not yet seen to fail inside the sign-off
+command's copy, only by hand.
 
 ## Release 1.0
 
@@ -119,6 +136,29 @@ Run 13 (commit `9efca72`, clean checkout) gave `SIGNOFF PASS` for
 step runs bit exact on the ECO's netlist. Both filter loops stay at +1.653
 and +1.180 ns with no exception.
 
+## Release 1.2
+
+Release 1.2 has exactly the function of release 1.1 and draws less power
+(specification, section 12). It is a new implementation in `build/lp` from
+its own patched copy of the release 1.0 sources (`eco/sat.patch`), on release
+1.0's floorplan, pins and grid. Its clock tree is built from `buf_4` and
+`buf_8` with `buf_4` roots and leaves, the SRAM clock pins run up to 0.45 ns
+ahead of their leaves, the flow repairs with `scan_en` held low and then the
+shift mode's hold, and 39 spare clusters stand on clock leaves of at most six
+sinks. `signoff/rxbf_slice_lp.toml` judges it under the same locked limits,
+with its two power goals and a `[frozen]` table on release 1.1's pins, and
+its views are in `views_lp/`.
+
+Run 15 (working tree, commits `3fe8a10` and `12dc0e7`) gave 40.92 mW on the
+workload (goal 47.0) with 8.88 mW of clock power (goal 15.0), setup
++0.514 ns, hold +0.095 ns, both loops with no exception, DRC and LVS clean,
+and every project check passed. Sign-off failed `clocks` on seven clock pins
+over 150 ps, `faults` on a missing netlist in its copy, and `record`. The
+first two are fixed in the flow and the configuration. Release 1.2 is not
+signed off: its closing run, one `make signoff RECORD=--record` from a fresh
+clone, and then `signoff run --release` of the three configurations, are
+still to be made.
+
 ## Tools
 
 The project needs the installed tools of the build machine: the `signoff`
@@ -136,8 +176,8 @@ The test command, which CI runs through `.ci/run`:
 It runs the reference model's unit tests, the tests of the project's wire
 reader on good and bad DEFs, the bench, the mutants and coverage through
 `signoff run --only lock,design,bench,mutants,coverage`, the bench of
-release 1.1's patched copy, the flow through
-global placement, `signoff run --early` on the placed database, and the
+release 1.1's patched copy, release 1.2's flow through
+global placement, `signoff run --early` on its placed database, and the
 floorplan check. Other targets:
 
 | target | what it does |
@@ -149,7 +189,7 @@ floorplan check. Other targets:
 | `make route` | flow through detailed routing (`make grt` stops after global routing) |
 | `make eco` | ECO stage on the routed database (`flow/eco.tcl`, flow variant `eco`) |
 | `make finish` | the ECO stage, then the final database and GDS |
-| `make signoff` | release 1.0 to GDS and its ECO, release 1.1, with the hand-off views of both, the whole `signoff run` of both configurations and the project's checks on both final databases (`RECORD=--record` writes `runs/signoff.csv`) |
+| `make signoff` | `make flows`, then the whole `signoff run` of the three configurations (`rxbf_slice`, `rxbf_slice-sat`, `rxbf_slice-lp`) side by side and the project's checks on each final database (`RECORD=--record` writes `runs/signoff.csv`) |
 | `make checks` | the project's checks on the final database: floorplan, filter loops, scan shift, four-state reset, clock report, and the read-back of the hand-off views |
 | `make loop-check` | worst slack of each filter loop in both modes, with every exception of the mode listed |
 | `make views` | hand-off views into `build/views`: GDS, LEF with the L outline, Liberty per mode and corner, SPEF per corner, netlists, SDC, chain pin order (`make write-views` from the final database alone) |
@@ -160,5 +200,11 @@ floorplan check. Other targets:
 | `make sat-bench`, `make sat-function` | bench runs, and bench runs with mutants and coverage, of that copy (`signoff/rxbf_slice_sat.toml`) |
 | `make sat-eco` | release 1.1 ECO on release 1.0's final database, in `build/sat/flow` (flow variant `sat`): flag cells (`eco/sat_cells.tcl`), route of the changed nets with every other wire held (`eco/sat_route.tcl`), final report and GDS |
 | `make sat-views`, `make sat-update-views` | release 1.1 hand-off views into `build/views_sat`, and the LEF, Liberty views and chain pin order into `views_sat/` |
+| `make lp-src` | release 1.2: its own patched copy in `build/lp/src`, made again only when the patch or a source changes |
+| `make lp-place`, `lp-cts`, `lp-grt`, `lp-route`, `lp-eco`, `lp-finish` | release 1.2 flow in `build/lp/flow` (`lp/config.mk`): power clock tree, SRAM clock advance, spare clusters, repair in both modes |
+| `make lp-early`, `make lp-floorplan-check` | `signoff run --early` and the floorplan check on release 1.2's placed database (CI) |
+| `make lp-views`, `make lp-update-views` | release 1.2 hand-off views into `build/views_lp`, and the LEF, Liberty views, chain pin order and spare cluster table into `views_lp/` |
+| `make lp-picture` | clock cells by size and spare clusters of release 1.2 into `runs/lp_clock.png` |
+| `make flows` | the flows of releases 1.0 (with the 1.1 ECO) and 1.2 side by side, seven threads each, with their views |
 
 Build products go to `build/`, which is not part of the repository.
