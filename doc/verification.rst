@@ -256,3 +256,35 @@ counts come from the same synthesis command, and the patched netlist
 and ``[1]``. The other 74 cells are a change of ABC's mapping, which also
 moves modules that the patch does not touch (each echo lane by about 40
 cells), so the synthesized count does not measure the ECO.
+
+6 Release 1.2
+=============
+
+Release 1.2 has release 1.1's function, so its RTL, testbench, cases and
+design description are release 1.1's patched copy, made in
+``build/lp/src`` by ``make lp-src``. That copy's design description names
+its own folder and ``lp/config.mk``. Sign-off of release 1.2
+(``signoff/rxbf_slice_lp.toml``) runs the bench, mutants and coverage on it,
+the impulse and step runs on its final netlist, and the equivalence of that
+netlist with the copy's synthesis. In run 15 the bench passed 16 of 16
+items, the mutants 28 of 30 and 18 of 20 as in release 1.1, coverage stayed
+at 100% of lines and 99.6% of branches, and ``gatesim`` passed 24 of 24.
+
+The spare cells add three project checks and two faults. The floorplan and
+scan-shift checks count a ``spare_*`` flop off the chains only when its
+outputs are open and its inputs tied, and the faults ``spare_joined_floorplan``
+and ``spare_joined_scan`` join one spare flop's output to a NAND2 input
+(``scripts/fault_spare_joined.tcl``), which both checks must fail. The clock
+report fails a leaf above 8 sinks and a spare cluster whose nearest leaf
+has more than 6. Each was seen to fail by hand on a test database. In run 15
+the floorplan fault failed its check inside the sign-off command's copy, and
+the scan-shift fault could not run there, because the copy lacked the
+netlist. With the netlist under the fault's ``needs``, ``signoff run --only
+faults`` on run 15's database passed both (2 of 2 items).
+
+Weaknesses of release 1.2:
+
+- Spare cells are recognised by the ``spare_`` prefix of their names.
+- A spare cluster's leaf is often behind a clock gate (design review L1).
+- The chain checks and the clock report were not run on a database with a
+  spare cell's input left untied, apart from the hand checks above.

@@ -100,7 +100,12 @@ clock tree with the fix (run 16).
 
 ``faults`` could not run ``spare_joined_scan``, because the fault's copy of
 the project lacked the 1.2 netlist (the build is over 3 GB). The netlist is
-now under that fault's ``needs``. ``record`` has no row for
+now under that fault's ``needs``, and ``signoff run --only faults`` on this
+database then passed both faults::
+
+   PASS  faults       2 of 2 items passed, 217 s
+
+``record`` has no row for
 ``rxbf_slice-lp`` until a run with ``--record``.
 
 3 Not checked

@@ -21,7 +21,8 @@ for power and with spare cells, on the same floorplan and pins. Its first
 full run, run 15, drew 40.9 mW on the workload against 54.3 mW for release
 1.1 (clock 8.9 mW against 22.3 mW), and its sign-off passed 30 checks but
 failed the clock-pin slew at seven pins, the `faults` copy and the `record`
-row; the slew fix and the `faults` fix are in the flow, and release 1.2 is
+row. The slew fix is in the flow, `faults` passed again with the netlist in
+its copy, and release 1.2 is
 **not signed off** until its closing run (`signoff/pending`). Release 1.1
 adds the saturation flags SAT0 and SAT1 (STATUS bits 10 and 11) as an ECO on
 release 1.0's final database, and is **signed off** at commit `3da5f4e`
@@ -98,9 +99,7 @@ nets that have no other leaf of their domain within 150 um stay on their
 leaf (419 on run 15's tree, none over the slew limit there); the sink moves
 raise the hold cells at the tree stage (1,257 to 1,550 on the same
 placement); power recovery is off (run 14); the spare clusters along the
-long SRAM edges can be 280 um from a cell (design review L3); the
-`spare_joined_scan` fault was not yet seen to fail inside the sign-off
-command's copy, only by hand.
+long SRAM edges can be 280 um from a cell (design review L3).
 
 ## Release 1.0
 
