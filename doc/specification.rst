@@ -684,6 +684,9 @@ Release 1.2 builds the tree from ``sg13g2_buf_4`` and ``sg13g2_buf_8``, with
 kit's fanout limit of 8 binds clock nets, so a leaf keeps at most eight
 sinks. Trunk repeaters stand every 200 um, and the tree builder adds no
 dummy loads. The clock gates stay as they are, since the RTL is locked.
+The tree builder's double-spacing rule stays on the trunk nets it chooses
+(687 of 2,645 clock nets in run 15), and the router's own check finds no
+marker on the final wires.
 
 The following table gives the trials of run 14, each after the tree and timing repair
 on the placed database, with the flow's power estimate (typical corner,

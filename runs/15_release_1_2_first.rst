@@ -108,7 +108,26 @@ database then passed both faults::
 ``record`` has no row for
 ``rxbf_slice-lp`` until a run with ``--record``.
 
-3 Not checked
+3 Clock non-default rule
+========================
+
+The tree builder gave 687 of the 2,645 clock nets its double-spacing rule.
+The router's own check over the whole die (``scripts/route_drc.tcl``,
+``drt::check_drc``) reported no marker on this database, nor on release
+1.0's final database::
+
+   ROUTE: 2645 clock nets, 687 of them under a non-default rule
+   ROUTE PASS: no marker
+
+The same check on a copy with one spare NAND2 moved by a site and a row
+reported 12 markers (shorts and minimum areas on Metal1), so it reads the
+wires. The 1,194 double-spacing misses of run 12 were counted by the
+detailed router when it routed again on the read-back database, not by its
+checker, so they are a property of that rerouting (run 12 record), not of
+the final wires. Whether the rule lowers the trunk nets' capacitance was not
+measured, so the rule stays as the tree builder sets it.
+
+4 Not checked
 =============
 
 Density was not checked (left to the die). The SRAMs are the kit's black
