@@ -6,8 +6,12 @@
 # buffer whose sinks lie up to 970 um apart. Behind a buf_4 such a net gave
 # 224 ps of clock-pin slew at the typical corner, against 150 ps. A sink
 # farther than RXBF_CLOCK_REACH um from its driver moves to the nearest
-# buffer of the same clock domain (same gate or port above the buffers)
-# that has room under the fanout limit.
+# buffer of the same clock domain within that reach that has room under the
+# fanout limit and starts within RXBF_CLOCK_REACH_SKEW ns of its own buffer.
+# Without that bound, a port register moved to a shallower leaf arrived
+# 0.507 ns ahead of the mean in run 16, against 0.5 ns. Far sinks without
+# such a leaf whose clock slew at the slow corner passes RXBF_CLOCK_SLEW ns
+# get a buffer of their own.
 proc rxbf_net_driver_inst {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -56,11 +60,13 @@ proc rxbf_shorten_clock_nets {} {
         }
         if {$flops > 0} {
             lassign [$inst getLocation] x y
-            dict set leaves [$inst getName] [list $inst $x $y $loads [rxbf_clock_domain $net]]
+            set arrival [get_property [get_pins "[$inst getName]/X"] arrival_max_rise]
+            dict set leaves [$inst getName] [list $inst $x $y $loads [rxbf_clock_domain $net] $arrival]
         }
     }
 
     set moved 0
+    set far {}
     dict for {name leaf} $leaves {
         lassign $leaf inst x y
         set net [[$inst findITerm X] getNet]
@@ -69,23 +75,28 @@ proc rxbf_shorten_clock_nets {} {
                 continue
             }
             lassign [[$iterm getInst] getLocation] sx sy
-            if {abs($sx - $x) + abs($sy - $y) <= $reach} {
+            set own [expr {abs($sx - $x) + abs($sy - $y)}]
+            if {$own <= $reach} {
                 continue
             }
-            set domain [lindex [dict get $leaves $name] 4]
+            lassign [dict get $leaves $name] - - - - domain arrival
             set best ""
             set best_distance 0
             dict for {other entry} $leaves {
-                lassign $entry other_inst ox oy loads other_domain
+                lassign $entry other_inst ox oy loads other_domain other_arrival
                 set distance [expr {abs($sx - $ox) + abs($sy - $oy)}]
                 if {$other ne $name && $other_domain eq $domain && $loads < 8 && $distance <= $reach
+                        && abs($other_arrival - $arrival) <= $::env(RXBF_CLOCK_REACH_SKEW)
                         && ($best eq "" || $distance < $best_distance)} {
                     set best $other
                     set best_distance $distance
                 }
             }
             if {$best eq ""} {
-                puts "CLOCK REACH: [[$iterm getInst] getName] stays on [$net getName], no leaf of its domain within reach"
+                set pin [get_pins "[[$iterm getInst] getName]/CLK"]
+                if {[get_property $pin slew_max_rise] > $::env(RXBF_CLOCK_SLEW)} {
+                    dict lappend far [$net getName] $iterm
+                }
                 continue
             }
             set target [lindex [dict get $leaves $best] 0]
@@ -96,6 +107,33 @@ proc rxbf_shorten_clock_nets {} {
             incr moved
         }
     }
-    puts "CLOCK REACH: $moved sinks moved to a leaf within $::env(RXBF_CLOCK_REACH) um"
+    # Sinks with no such leaf get a buf_4 of their own at their centre, fed
+    # from their net, one buffer level later
+    set master [[ord::get_db] findMaster sg13g2_buf_4]
+    set added 0
+    dict for {net_name iterms} $far {
+        set net [$block findNet $net_name]
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $iterms {
+            lassign [[$iterm getInst] getLocation] sx sy
+            incr sum_x $sx
+            incr sum_y $sy
+        }
+        set buffer [odb::dbInst_create $block $master "clkreach_$added"]
+        set new_net [odb::dbNet_create $block "clkreach_net_$added"]
+        $new_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $new_net
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $new_net
+        }
+        $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+        $buffer setPlacementStatus PLACED
+        puts "CLOCK REACH: [llength $iterms] far sinks of $net_name behind the new buffer clkreach_$added"
+        incr added
+    }
+    puts "CLOCK REACH: $moved sinks moved to a nearer leaf of their domain and arrival"
     return $moved
 }

@@ -44,8 +44,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -dont_use_dummy_load
 
 # Clock sinks within 150 um of their leaf buffer, so that a buf_4 leaf
-# keeps the 150 ps clock-pin slew at the typical corner
+# keeps the 150 ps clock-pin slew at the typical corner (about 0.2 ns at
+# the slow corner)
 export RXBF_CLOCK_REACH = 150
+export RXBF_CLOCK_REACH_SKEW = 0.15
+export RXBF_CLOCK_SLEW = 0.2
 
 # SRAM clock pins up to 0.45 ns ahead of their leaf (section 12.3)
 export RXBF_SRAM_ADVANCE = 0.45

@@ -128,11 +128,11 @@ detailed_placement
 # SRAM clock pins and spare cells
 # ==========================================================================
 
-rxbf_shorten_clock_nets
-rxbf_remove_empty_clock_buffers
-
 set ::clock_tree_built 1
 read_sdc $::env(RXBF_SDC)
+estimate_parasitics -placement
+rxbf_shorten_clock_nets
+rxbf_remove_empty_clock_buffers
 estimate_parasitics -placement
 rxbf_advance_sram_clocks
 
