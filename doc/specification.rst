@@ -711,10 +711,14 @@ measured 22.3 mW, so it serves to compare trees only.
 
 Trial E is kept. Its insertion is the shortest of the power trees, so it
 also needs the fewest hold cells. A clock sink farther than 150 um from its
-leaf buffer moves to the nearest buffer of the same clock domain with room
-under the fanout limit, because branches of the ungated register tree that
-ended on a ``buf_4`` with sinks up to 970 um apart gave 224 ps of clock-pin
-slew at the typical corner in run 15, against 150 ps. In run 15 the slice
+leaf buffer moves to the nearest buffer of the same clock domain that has
+room under the fanout limit and starts within 0.15 ns of its own, and a
+far sink with no such buffer whose clock slew passes 0.2 ns at the slow
+corner gets a ``buf_4`` of its own. Branches of the ungated register tree
+that ended on a ``buf_4`` with sinks up to 970 um apart gave 224 ps of
+clock-pin slew at the typical corner in run 15, against 150 ps, and moves
+without the arrival bound left a port register 0.507 ns from the mean
+arrival in run 16, against 0.5 ns. In run 15 the slice
 drew 40.92 mW on the workload, of which 8.88 mW is clock power.
 
 12.3 SRAM clock pins

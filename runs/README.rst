@@ -30,9 +30,12 @@ excluded. A dash marks a figure that the run did not reach.
    13  1.1 closing run               GDS, sign-off        +0.226 0.00   +0.091  0        0     57.2% routed            +1.653    +1.180
    14  1.2 tree, SRAM clock trials   clock tree           +0.020 \-     +0.146  \-       \-    \-                      \-        \-
    15  1.2 first full run            GDS, sign-off        +0.514 0.00   +0.095  0        0     55.5% routed            +1.159    +0.764
+   16  1.2, far clock sinks moved    GDS, sign-off        +0.463 0.00   +0.100  0        0     55.6% routed            +1.300    +0.952
    === ============================= ==================== ====== ====== ======= ======== ===== ======================= ========= =========
 
-Run 15 is release 1.2's first full run in the working tree, with its sign-off
+Run 16 is release 1.2 again from the clock tree with far clock sinks moved
+(slew met, one port register 0.507 ns from the mean against 0.5 ns). Run
+15 is release 1.2's first full run in the working tree, with its sign-off
 (40.92 mW on the workload, failed on the clock-pin slew of seven pins), and
 run 14 holds the trials of its clock tree, SRAM clock advance and power
 recovery at the clock tree stage (figures of the kept trial on the flow's

@@ -20,10 +20,11 @@ Release 1.2 implements release 1.1's function again with a clock tree built
 for power and with spare cells, on the same floorplan and pins. Its first
 full run, run 15, drew 40.9 mW on the workload against 54.3 mW for release
 1.1 (clock 8.9 mW against 22.3 mW), and its sign-off passed 30 checks but
-failed the clock-pin slew at seven pins, the `faults` copy and the `record`
-row. The slew fix is in the flow, `faults` passed again with the netlist in
-its copy, and release 1.2 is
-**not signed off** until its closing run (`signoff/pending`). Release 1.1
+failed the clock-pin slew at seven pins. Run 16, with far clock sinks moved
+to nearer leaves, met the slew and passed 31 checks, but left one port
+register 0.507 ns from the mean clock arrival against 0.5 ns. The flow now
+bounds those moves by arrival (judged at the clock tree stage only), and
+release 1.2 is **not signed off** (`signoff/pending`). Release 1.1
 adds the saturation flags SAT0 and SAT1 (STATUS bits 10 and 11) as an ECO on
 release 1.0's final database, and is **signed off** at commit `3da5f4e`
 (run 13, `runs/13_release_1_1.rst`). Release 1.0 (commit `0d7fb24`) passed
@@ -51,7 +52,8 @@ its own section below.
 | static IR drop | 1.5% per rail for the slice | 0.083%, feeds at assumed TopMetal2 crossings | sign-off `ir` |
 | power on the workload (release 1.2) | at most 47.0 mW | 40.92 mW | sign-off `power`, `goals` |
 | clock power (release 1.2) | at most 15.0 mW | 8.88 mW | sign-off `power`, `goals` |
-| clock-pin slew | at most 150 ps (typical) | 224 ps at 7 of 7,211 pins: **failed**, fixed in the flow since run 15 | sign-off `clocks` |
+| clock-pin slew | at most 150 ps (typical) | 224 ps at 7 of 7,211 pins: **failed**; 108 ps in run 16 | sign-off `clocks` |
+| port registers' clock arrival | within 0.5 ns of the mean (macros present) | met in run 15; 0.507 ns at one register in run 16: **failed** | sign-off `clocks` |
 | clock tree | none given | `clk` insertion 2.602 to 3.304 ns slow (0.701 spread), 1,484 hold cells, leaves at most 8 sinks | `scripts/clock_report.tcl`, run 15 record |
 | spare cells | clusters within about 200 um, leaf at most 6 sinks | 39 clusters of 29 cells, each leaf 3 to 6 sinks | `views_lp/spare_cells.rst`, clock report |
 | DRC and LVS | clean | 0 DRC violations (density left to the die); LVS clean (SRAMs as the kit's black boxes) | sign-off `drc`, `lvs` |
@@ -92,13 +94,12 @@ Open and listed, none of them a sign-off item:
   record). Release 1.2's flow repairs with `scan_en` held low, and its final
   figure equals sign-off's (+0.514 ns in run 15).
 
-Open for release 1.2 (`signoff/pending`): the clock-pin slew of run 15's
-database (fixed in the flow, its run not yet signed off) and the `record`
-row of the closing run. Weaknesses listed for release 1.2: sinks of gated
+Open for release 1.2 (`signoff/pending`): `clocks` (run 15's clock-pin
+slew, run 16's port register at 0.507 ns; the flow's fix of commit
+`4bfb6e6` not yet run past the clock tree) and the `record` row of the
+closing run. Weaknesses listed for release 1.2: sinks of gated
 nets that have no other leaf of their domain within 150 um stay on their
-leaf (419 on run 15's tree, none over the slew limit there); the sink moves
-raise the hold cells at the tree stage (1,257 to 1,550 on the same
-placement); power recovery is off (run 14); the spare clusters along the
+leaf unless their slow-corner clock slew passes 0.2 ns; power recovery is off (run 14); the spare clusters along the
 long SRAM edges can be 280 um from a cell (design review L3).
 
 ## Release 1.0
@@ -152,11 +153,15 @@ Run 15 (working tree, commits `3fe8a10` and `12dc0e7`) gave 40.92 mW on the
 workload (goal 47.0) with 8.88 mW of clock power (goal 15.0), setup
 +0.514 ns, hold +0.095 ns, both loops with no exception, DRC and LVS clean,
 and every project check passed. Sign-off failed `clocks` on seven clock pins
-over 150 ps, `faults` on a missing netlist in its copy, and `record`. The
-first two are fixed in the flow and the configuration. Release 1.2 is not
-signed off: its closing run, one `make signoff RECORD=--record` from a fresh
-clone, and then `signoff run --release` of the three configurations, are
-still to be made.
+over 150 ps, `faults` on a missing netlist in its copy, and `record`. Run 16
+(a clone of `00a2fe2`) moved the far clock sinks: 40.89 mW (clock 8.83 mW),
+setup +0.463 ns, hold +0.100 ns, loops +1.300 and +0.952 ns, 31 checks
+passed, `faults` among them, and `clocks` failed on one port register
+0.507 ns from the mean arrival (0.5 ns allowed). Commit `4bfb6e6` bounds the
+moves by arrival. Release 1.2 is not signed off: the flow with that commit
+has not been run past the clock tree, and its closing run, one `make signoff
+RECORD=--record` from a fresh clone, and then `signoff run --release` of the
+three configurations, are still to be made.
 
 ## Tools
 
