@@ -418,7 +418,7 @@ following table.
                                 clocks, in a new order, so the die regenerates its scan
                                 patterns
    ``clk`` insertion            2.60 to 3.30 ns at the slow corner and 1.08 to 1.34 ns at
-                                the fast corner, on the flow's extraction
+                                the fast corner, on the flow's extraction (run 15)
    spare cells                  39 clusters of 29 cells, listed in
                                 ``views_lp/spare_cells.rst``
    views                        ``views_lp/``: LEF, timing models, chain pin order and the

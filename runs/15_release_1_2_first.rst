@@ -42,7 +42,10 @@ The following table compares the sign-off figures. Release 1.1's are run
                                                           422 ``buf_8``, 1 root
    leaves of ``clk``, sinks at most  1,113, 8             1,400, 8
    ``clk`` insertion, slow corner    2.605 to 2.953 ns    2.602 to 3.304 ns
+   ``clk`` insertion, fast corner    1.172 to 1.329 ns    1.076 to 1.341 ns
    spread, slow and fast corner      0.348, 0.157 ns      0.701, 0.264 ns
+   leaves by sinks (2 to 8)          \-                   57, 29, 352, 424,
+                                                          342, 188, 8
    hold cells                        1,706                1,484
    spare cells                       none                 39 clusters, 1,131
    setup, slow corner                +0.226 ns            +0.514 ns
@@ -50,6 +53,7 @@ The following table compares the sign-off figures. Release 1.1's are run
    shift setup, slow corner          +21.71 ns            +22.65 ns
    filter loops, slow corner         +1.653 / +1.180 ns   +1.159 / +0.764 ns
    static IR drop, VDD               0.095%               0.083%
+   cell area                         1,164,056 um2        1,097,400 um2
    utilization                       57.2%                55.5%
    clock-pin slew, typical corner    131 ps               224 ps (7 pins over
                                                           150 ps)
