@@ -80,19 +80,23 @@ ci-layout:
 
 # Every check runs, and the target fails at the end if any of them failed.
 # RECORD=--record writes the run's figures to runs/signoff.csv. The flows
-# of release 1.0 and release 1.2 run side by side with seven threads each,
-# release 1.1's ECO follows release 1.0, and the three sign-off runs then
-# share the machine while the project's own checks run on each final
-# database.
-RECORD       ?=
-FLOW_THREADS ?= 7
-SIGNOFF_JOBS ?= 4
+# of release 1.0 and release 1.2 run side by side, release 1.1's ECO
+# follows release 1.0, and the three sign-off runs then share the machine
+# while the project's own checks run on each final database. A flow repeats
+# bit for bit only at a fixed thread count: release 1.0 was built and
+# released at eight threads (runs 10 and 13), so it keeps eight, and
+# release 1.2 runs at seven, the count its committed views were written at,
+# fifteen threads in all on fifteen cores.
+RECORD           ?=
+RELEASE10_THREADS ?= 8
+LP_FLOW_THREADS  ?= 7
+SIGNOFF_JOBS     ?= 4
 
 flows:
 	mkdir -p build
 	status=0; \
-	$(MAKE) --no-print-directory views sat-views sat-synth THREADS=$(FLOW_THREADS) > build/flows_10_11.log 2>&1 & release10=$$!; \
-	$(MAKE) --no-print-directory lp-views LP_THREADS=$(FLOW_THREADS) > build/flows_12.log 2>&1 & release12=$$!; \
+	$(MAKE) --no-print-directory views sat-views sat-synth THREADS=$(RELEASE10_THREADS) > build/flows_10_11.log 2>&1 & release10=$$!; \
+	$(MAKE) --no-print-directory lp-views LP_THREADS=$(LP_FLOW_THREADS) > build/flows_12.log 2>&1 & release12=$$!; \
 	wait $$release10 || status=1; \
 	wait $$release12 || status=1; \
 	tail -5 build/flows_10_11.log build/flows_12.log; \

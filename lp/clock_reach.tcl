@@ -107,12 +107,41 @@ proc rxbf_shorten_clock_nets {} {
             incr moved
         }
     }
-    # Sinks with no such leaf get a buf_4 of their own at their centre, fed
-    # from their net, one buffer level later
+    # Sinks with no such leaf get a buf_4 of their own at their centre. Fed
+    # from their leaf's net, the buffer put them one level later: the
+    # column-sum valid registers then reached +0.39 ns from the mean at the
+    # slow corner after the tree, where 0.5 ns is allowed at sign-off. The
+    # buffer is fed from the leaf's own input net instead, so that the far
+    # sinks sit at the depth of the leaf's other sinks. Far sinks of one
+    # leaf share a buffer only where they lie within the reach of the
+    # group's first sink: one buffer for two sinks 690 um apart left 144 ps
+    # of clock-pin slew in the estimate, against 150 ps.
+    set groups {}
+    dict for {net_name iterms} $far {
+        set heads {}
+        foreach iterm $iterms {
+            lassign [[$iterm getInst] getLocation] sx sy
+            set joined 0
+            for {set k 0} {$k < [llength $heads]} {incr k} {
+                lassign [lindex $heads $k] hx hy
+                if {abs($sx - $hx) + abs($sy - $hy) <= $reach} {
+                    dict lappend groups [list $net_name $k] $iterm
+                    set joined 1
+                    break
+                }
+            }
+            if {!$joined} {
+                dict lappend groups [list $net_name [llength $heads]] $iterm
+                lappend heads [list $sx $sy]
+            }
+        }
+    }
     set master [[ord::get_db] findMaster sg13g2_buf_4]
     set added 0
-    dict for {net_name iterms} $far {
-        set net [$block findNet $net_name]
+    dict for {group iterms} $groups {
+        set net_name [lindex $group 0]
+        set leaf_driver [rxbf_net_driver_inst [$block findNet $net_name]]
+        set net [[$leaf_driver findITerm A] getNet]
         set sum_x 0
         set sum_y 0
         foreach iterm $iterms {
@@ -131,7 +160,7 @@ proc rxbf_shorten_clock_nets {} {
         }
         $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
         $buffer setPlacementStatus PLACED
-        puts "CLOCK REACH: [llength $iterms] far sinks of $net_name behind the new buffer clkreach_$added"
+        puts "CLOCK REACH: [llength $iterms] far sinks of $net_name behind the new buffer clkreach_$added, fed from [$net getName]"
         incr added
     }
     puts "CLOCK REACH: $moved sinks moved to a nearer leaf of their domain and arrival"
