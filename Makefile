@@ -99,7 +99,7 @@ flows:
 	$(MAKE) --no-print-directory lp-views LP_THREADS=$(LP_FLOW_THREADS) > build/flows_12.log 2>&1 & release12=$$!; \
 	wait $$release10 || status=1; \
 	wait $$release12 || status=1; \
-	tail -5 build/flows_10_11.log build/flows_12.log; \
+	tail -n 5 build/flows_10_11.log build/flows_12.log; \
 	exit $$status
 
 signoff: flows

@@ -714,11 +714,16 @@ also needs the fewest hold cells. A clock sink farther than 150 um from its
 leaf buffer moves to the nearest buffer of the same clock domain that has
 room under the fanout limit and starts within 0.15 ns of its own, and a
 far sink with no such buffer whose clock slew passes 0.2 ns at the slow
-corner gets a ``buf_4`` of its own. Branches of the ungated register tree
+corner gets a ``buf_4`` of its own, shared only by far sinks of the same
+leaf within 150 um of each other and fed from the leaf's input net, so that
+the sink keeps the depth of the leaf's other sinks. Branches of the ungated register tree
 that ended on a ``buf_4`` with sinks up to 970 um apart gave 224 ps of
 clock-pin slew at the typical corner in run 15, against 150 ps, and moves
 without the arrival bound left a port register 0.507 ns from the mean
-arrival in run 16, against 0.5 ns. In run 15 the slice
+arrival in run 16, against 0.5 ns. A buffer fed from the leaf's own net, a
+level later, put the column-sum valid registers 0.39 ns after the mean at
+the slow corner after the tree (trial L of run 17), and one buffer for two
+sinks 690 um apart gave 144 ps of slew in the estimate. In run 15 the slice
 drew 40.92 mW on the workload, of which 8.88 mW is clock power.
 
 12.3 SRAM clock pins

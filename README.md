@@ -209,6 +209,6 @@ floorplan check. Other targets:
 | `make lp-early`, `make lp-floorplan-check` | `signoff run --early` and the floorplan check on release 1.2's placed database (CI) |
 | `make lp-views`, `make lp-update-views` | release 1.2 hand-off views into `build/views_lp`, and the LEF, Liberty views, chain pin order and spare cluster table into `views_lp/` |
 | `make lp-picture` | clock cells by size and spare clusters of release 1.2 into `runs/lp_clock.png` |
-| `make flows` | the flows of releases 1.0 (with the 1.1 ECO) and 1.2 side by side, seven threads each, with their views |
+| `make flows` | the flows of releases 1.0 (with the 1.1 ECO) and 1.2 side by side, release 1.0 at the eight threads it was released at (a flow repeats bit for bit only at a fixed count) and release 1.2 at seven, with their views |
 
 Build products go to `build/`, which is not part of the repository.
