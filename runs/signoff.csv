@@ -13,6 +13,20 @@ rxbf_slice,setup_slack_ns,0.225572
 rxbf_slice,synth_cells,59788
 rxbf_slice,timed_endpoints,45101
 rxbf_slice,wire_length_um,4.06005e+06
+rxbf_slice-lp,bench_image_cycles,8383
+rxbf_slice-lp,cell_area_um2,1.09687e+06
+rxbf_slice-lp,core_area_um2,3.88418e+06
+rxbf_slice-lp,die_area_um2,3.91806e+06
+rxbf_slice-lp,excepted_endpoints,4552
+rxbf_slice-lp,exceptions,10
+rxbf_slice-lp,hold_slack_ns,0.104724
+rxbf_slice-lp,max_delays_ns,10
+rxbf_slice-lp,period_ns,10
+rxbf_slice-lp,power_mw,40.9138
+rxbf_slice-lp,setup_slack_ns,0.479959
+rxbf_slice-lp,synth_cells,59864
+rxbf_slice-lp,timed_endpoints,45113
+rxbf_slice-lp,wire_length_um,4.07675e+06
 rxbf_slice-sat,bench_image_cycles,8383
 rxbf_slice-sat,cell_area_um2,1.16406e+06
 rxbf_slice-sat,core_area_um2,3.88418e+06
