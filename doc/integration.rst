@@ -412,13 +412,13 @@ following table.
    item                         change
    ============================ ============================================================
    power on the workload        40.9 mW in release 1.2 against 54.3 mW in release 1.1,
-                                of which the clock network 8.9 mW against 22.3 mW (run 15)
+                                of which the clock network 8.9 mW against 22.3 mW (run 18)
    function, registers, ports   unchanged from release 1.1
    scan chains                  2,373, 2,374, 2,372 and 92 flops on the same ports and
                                 clocks, in a new order, so the die regenerates its scan
                                 patterns
-   ``clk`` insertion            2.60 to 3.30 ns at the slow corner and 1.08 to 1.34 ns at
-                                the fast corner, on the flow's extraction (run 15)
+   ``clk`` insertion            2.61 to 3.34 ns at the slow corner and 1.08 to 1.35 ns at
+                                the fast corner, on the flow's extraction (run 18)
    spare cells                  39 clusters of 29 cells, listed in
                                 ``views_lp/spare_cells.rst``
    views                        ``views_lp/``: LEF, timing models, chain pin order and the

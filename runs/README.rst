@@ -31,6 +31,8 @@ excluded. A dash marks a figure that the run did not reach.
    14  1.2 tree, SRAM clock trials   clock tree           +0.020 \-     +0.146  \-       \-    \-                      \-        \-
    15  1.2 first full run            GDS, sign-off        +0.514 0.00   +0.095  0        0     55.5% routed            +1.159    +0.764
    16  1.2, far clock sinks moved    GDS, sign-off        +0.463 0.00   +0.100  0        0     55.6% routed            +1.300    +0.952
+   17  1.2, far-sink buffer depth    GDS, flow report     +0.480 \-     +0.105  0        \-    \-                      \-        \-
+   18  1.2 closing run, clean clone  GDS, sign-off        +0.480 0.00   +0.105  0        0     55.4% routed            +1.091    +0.989
    === ============================= ==================== ====== ====== ======= ======== ===== ======================= ========= =========
 
 Run 16 is release 1.2 again from the clock tree with far clock sinks moved

@@ -1,0 +1,95 @@
+.. ==========================================================================
+.. 18_release_1_2_closing.rst: closing run of release 1.2
+.. ==========================================================================
+
+==================================
+Run 18: release 1.2 closing run
+==================================
+
+A clean clone of commit ``02bff41`` (empty ``build/`` and ``HOME``) ran one
+uninterrupted ``make signoff RECORD=--record``, from 05:50 to 08:53 (3 h 3
+min): release 1.0 from synthesis at eight threads with release 1.1's ECO and
+both sets of views, beside release 1.2 from synthesis at seven threads with
+its views (1 h 50 min), then the three sign-off runs side by side (``-j 4``
+each) and the project's checks on the three final databases. The target
+exited 0. The record it wrote to ``runs/signoff.csv`` is committed as
+``57c90a2``; only the ``rxbf_slice-lp`` rows were added, the rows of
+releases 1.0 and 1.1 came out unchanged. The release run
+(``signoff run --release`` of the three configurations in that tree) has
+not been made yet::
+
+   SIGNOFF PASS rxbf_slice: 31 passed; not applicable: frozen, levels, record
+   SIGNOFF PASS rxbf_slice-sat: 31 passed; not applicable: levels, faults, record
+   SIGNOFF PASS rxbf_slice-lp: 32 passed; not applicable: levels, record
+
+Release 1.2's stage log holds one synthesis (one ``1_2_yosys`` step in
+``build/lp``), while release 1.1's copy was built beside it. Every view of
+the three releases was rebuilt equal to the committed one (``rebuilt``).
+The flow's final report of release 1.2 read setup +0.480 ns and hold
++0.105 ns, as sign-off did.
+
+1 Release 1.2
+=============
+
+::
+
+   PASS  clocks       16 of 16 items passed, 2224 s
+   port_skew/func/slow_1p08V_125C/clk: 0.161 ns (at most 0.5), u_delay_select/stream_valid$_DFF_PN0_/CLK at 2.644, mean 2.805; 0 of 612 port registers over
+   slew/func/typ_1p20V_25C: 107.13 ps (at most 150), g_lane[2].u_lane/a_captured_slot[3]$_DFF_PN0_/CLK; 0 of 7211 pins over
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 162 s
+   PASS  drc          3 of 3 items passed, 4157 s
+
+.. table:: Release 1.1 (run 13) against release 1.2 (run 18)
+
+   ================================= ==================== ====================
+   figure                            release 1.1 (run 13) release 1.2 (run 18)
+   ================================= ==================== ====================
+   power on the workload             54.31 mW             40.91 mW
+   clock                             22.28 mW             8.91 mW
+   sequential                        16.74 mW             16.58 mW
+   combinational                     9.72 mW              9.84 mW
+   SRAMs                             5.58 mW              5.58 mW
+   leakage                           \-                   0.017 mW
+   clock buffers                     2,583 ``buf_16``     1,875 ``buf_4``,
+                                                          416 ``buf_8``, 1 root
+   ``clk`` insertion, slow corner    2.605 to 2.953 ns    2.610 to 3.340 ns
+   ``clk`` insertion, fast corner    1.172 to 1.329 ns    1.079 to 1.345 ns
+   spread, slow and fast corner      0.348, 0.157 ns      0.731, 0.265 ns
+   port registers from the mean      within 0.5 ns        0.161 ns (slow)
+   clock-pin slew, typical corner    131 ps               107 ps
+   spare cells                       none                 39 clusters, 1,131
+   setup, slow corner                +0.226 ns            +0.480 ns
+   hold, fast corner                 +0.091 ns            +0.105 ns
+   shift setup, slow corner          +21.71 ns            +22.52 ns
+   filter loops, slow corner         +1.653 / +1.180 ns   +1.091 / +0.989 ns
+   static IR drop, VDD               0.095%               0.083%
+   cell area                         1,164,056 um2        1,096,866 um2
+   utilization                       57.2%                55.4%
+   placed cells                      \-                   70,319
+   DRC, LVS                          clean                clean
+   ================================= ==================== ====================
+
+The insertion and spread are the clock report's (``scripts/clock_report.tcl``
+on the flow's extraction at each corner); the port-register figure is
+sign-off's. Power by unit and the clock group by component were analysed on
+run 15's sign-off power files (run 15 record, sections 1 and 2); this run's
+were not split again. Hold cells were 1,229 after the tree and 226 more in
+the routed stage's pass (run 17, same flow inputs).
+
+2 Project checks
+================
+
+On each of the three final databases ``make checks`` exited 0: floorplan
+(78 spare flops counted on release 1.2), both filter loops with no
+exception reaching them (release 1.2: +1.091 and +0.989 ns in ``func``),
+scan shift through every chain, the four-state reset check, the clock
+report at both corners with every spare cluster's nearest leaf at six sinks
+or fewer, and the read-back of the views.
+
+3 Not checked
+=============
+
+Density was not checked (left to the die). The SRAMs are the kit's black
+boxes in DRC and LVS. The release run of the three configurations is the
+next step and has not been made.

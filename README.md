@@ -10,7 +10,7 @@ configured over an AHB-Lite slave on a 50 MHz fabric clock.
 
 <img src="runs/lp_clock.png" width="480" alt="Release 1.2: clock cells by size and spare clusters">
 
-The picture shows release 1.2 (run 15): the four SRAMs in two rows facing the
+The picture shows release 1.2 (run 18): the four SRAMs in two rows facing the
 logic band, the notch at the northeast corner, the clock tree's `buf_4`
 (light blue) and `buf_8` (dark blue) cells, the clock gates (green) and the
 39 spare clusters (red) over the logic (grey). `runs/placed.png` and
@@ -18,13 +18,12 @@ logic band, the notch at the northeast corner, the clock tree's `buf_4`
 
 Release 1.2 implements release 1.1's function again with a clock tree built
 for power and with spare cells, on the same floorplan and pins. Its first
-full run, run 15, drew 40.9 mW on the workload against 54.3 mW for release
-1.1 (clock 8.9 mW against 22.3 mW), and its sign-off passed 30 checks but
-failed the clock-pin slew at seven pins. Run 16, with far clock sinks moved
-to nearer leaves, met the slew and passed 31 checks, but left one port
-register 0.507 ns from the mean clock arrival against 0.5 ns. The flow now
-bounds those moves by arrival (judged at the clock tree stage only), and
-release 1.2 is **not signed off** (`signoff/pending`). Release 1.1
+closing run, run 18 (one `make signoff RECORD=--record` in a clean clone
+of commit `02bff41`), gave `SIGNOFF PASS` for release 1.2 with nothing
+pending: 40.91 mW on the workload against 54.3 mW for release 1.1 (clock
+8.91 mW against 22.3 mW), and the same run passed releases 1.0 and 1.1
+again. Its release run (`signoff run --release` of the three
+configurations) has not been made yet. Release 1.1
 adds the saturation flags SAT0 and SAT1 (STATUS bits 10 and 11) as an ECO on
 release 1.0's final database, and is **signed off** at commit `3da5f4e`
 (run 13, `runs/13_release_1_1.rst`). Release 1.0 (commit `0d7fb24`) passed
@@ -33,35 +32,35 @@ release 1.0's final database, and is **signed off** at commit `3da5f4e`
 ## Targets and results
 
 The following table gives each target of the specification against the
-measurement of release 1.2 in run 15, its first full run and sign-off in the
-working tree (records in `runs/`). Release 1.1's figures of run 13 are in
+measurement of release 1.2 in run 18, its closing run (records in
+`runs/`). Release 1.1's figures of run 13 are in
 its own section below.
 
-| target | specification | measured in run 15 (release 1.2) | source |
+| target | specification | measured in run 18 (release 1.2) | source |
 |---|---|---|---|
-| compute clock `clk` | 100 MHz at 1.08 V, 125 C | +0.514 ns setup slack at the slow corner, extracted (capacitance x1.12), 5% derate | sign-off `slack` |
+| compute clock `clk` | 100 MHz at 1.08 V, 125 C | +0.480 ns setup slack at the slow corner, extracted (capacitance x1.12), 5% derate | sign-off `slack` |
 | fabric clock `hclk` | 50 MHz | met within the setup figure above | sign-off `slack` |
-| hold, both corners | no violation | +0.095 ns (fast corner, capacitance x0.88) | sign-off `slack` |
-| scan shift and capture at 25 MHz | no violation | +22.65 ns setup, +0.095 ns hold, `scan_en` free | sign-off `slack`, mode `shift` |
+| hold, both corners | no violation | +0.105 ns (fast corner, capacitance x0.88) | sign-off `slack` |
+| scan shift and capture at 25 MHz | no violation | +22.52 ns setup, +0.105 ns hold, `scan_en` free | sign-off `slack`, mode `shift` |
 | image of 128 x 512 pixels | at most 8,400 cycles | 8,383 cycles | bench `test=workload` (`bench_image_cycles`) |
 | partial sum in to out | at most 4 cycles | 3 cycles, every row | bench assertion, all runs |
-| filter loops | one cycle, no exception | +1.159 / +0.764 ns at the slow corner, no exception reaches them | `make loop-check` |
+| filter loops | one cycle, no exception | +1.091 / +0.989 ns at the slow corner, no exception reaches them | `make loop-check` |
 | outline | 1.6:1, notch 1/4 x 1/3 at NE, at most 3,920,000 um2 | 2,503.68 x 1,564.92 um (3,918,059 um2), unchanged from release 1.1 | sign-off `goals`, `frozen` |
-| starting utilization | 52% | 51.8% of the fixed L core; 55.5% placed and routed | `scripts/check_floorplan.tcl`, sign-off `placement` |
-| size | about 32,000 cells | 37,242 cells (Yosys trial, W = 12); 59,864 synthesized for release 1.1's function | runs 01 and 15 |
+| starting utilization | 52% | 51.8% of the fixed L core; 55.4% placed and routed | `scripts/check_floorplan.tcl`, sign-off `placement` |
+| size | about 32,000 cells | 37,242 cells (Yosys trial, W = 12); 59,864 synthesized for release 1.1's function | runs 01 and 18 |
 | static IR drop | 1.5% per rail for the slice | 0.083%, feeds at assumed TopMetal2 crossings | sign-off `ir` |
-| power on the workload (release 1.2) | at most 47.0 mW | 40.92 mW | sign-off `power`, `goals` |
-| clock power (release 1.2) | at most 15.0 mW | 8.88 mW | sign-off `power`, `goals` |
-| clock-pin slew | at most 150 ps (typical) | 224 ps at 7 of 7,211 pins: **failed**; 108 ps in run 16 | sign-off `clocks` |
-| port registers' clock arrival | within 0.5 ns of the mean (macros present) | met in run 15; 0.507 ns at one register in run 16: **failed** | sign-off `clocks` |
-| clock tree | none given | `clk` insertion 2.602 to 3.304 ns slow (0.701 spread), 1,484 hold cells, leaves at most 8 sinks | `scripts/clock_report.tcl`, run 15 record |
-| spare cells | clusters within about 200 um, leaf at most 6 sinks | 39 clusters of 29 cells, each leaf 3 to 6 sinks | `views_lp/spare_cells.rst`, clock report |
+| power on the workload (release 1.2) | at most 47.0 mW | 40.91 mW | sign-off `power`, `goals` |
+| clock power (release 1.2) | at most 15.0 mW | 8.91 mW | sign-off `power`, `goals` |
+| clock-pin slew | at most 150 ps (typical) | 107 ps, 0 of 7,211 pins over | sign-off `clocks` |
+| port registers' clock arrival | within 0.5 ns of the mean (macros present) | 0.161 ns at the slow corner, 0 of 612 port registers over | sign-off `clocks` |
+| clock tree | none given | `clk` insertion 2.610 to 3.340 ns slow (0.731 spread), 1,875 `buf_4`, 416 `buf_8`, leaves at most 8 sinks | `scripts/clock_report.tcl`, run 18 record |
+| spare cells | clusters within about 200 um, leaf at most 6 sinks | 39 clusters of 29 cells, each nearest leaf 1 to 6 sinks | `views_lp/spare_cells.rst`, clock report |
 | DRC and LVS | clean | 0 DRC violations (density left to the die); LVS clean (SRAMs as the kit's black boxes) | sign-off `drc`, `lvs` |
 
 The impulse and full-scale step responses of both filter channels (bench
 runs `filter0` and `filter1`) are bit exact with the reference model on the
 RTL and, through sign-off's `gatesim`, on the synthesized and the final
-netlists of every release (release 1.2: run 15).
+netlists of every release (release 1.2: run 18).
 
 ## Status
 
@@ -92,12 +91,10 @@ Open and listed, none of them a sign-off item:
   period, which sign-off does not, so its own final report gives a second
   figure with `scan_en` held low; only that one agrees with sign-off (run 10
   record). Release 1.2's flow repairs with `scan_en` held low, and its final
-  figure equals sign-off's (+0.514 ns in run 15).
+  figure equals sign-off's (+0.480 ns in run 18).
 
-Open for release 1.2 (`signoff/pending`): `clocks` (run 15's clock-pin
-slew, run 16's port register at 0.507 ns; the flow's fix of commit
-`4bfb6e6` not yet run past the clock tree) and the `record` row of the
-closing run. Weaknesses listed for release 1.2: sinks of gated
+Nothing is pending for release 1.2; its release run is still to be made.
+Weaknesses listed for release 1.2: sinks of gated
 nets that have no other leaf of their domain within 150 um stay on their
 leaf unless their slow-corner clock slew passes 0.2 ns; power recovery is off (run 14); the spare clusters along the
 long SRAM edges can be 280 um from a cell (design review L3).
@@ -157,11 +154,19 @@ over 150 ps, `faults` on a missing netlist in its copy, and `record`. Run 16
 (a clone of `00a2fe2`) moved the far clock sinks: 40.89 mW (clock 8.83 mW),
 setup +0.463 ns, hold +0.100 ns, loops +1.300 and +0.952 ns, 31 checks
 passed, `faults` among them, and `clocks` failed on one port register
-0.507 ns from the mean arrival (0.5 ns allowed). Commit `4bfb6e6` bounds the
-moves by arrival. Release 1.2 is not signed off: the flow with that commit
-has not been run past the clock tree, and its closing run, one `make signoff
-RECORD=--record` from a fresh clone, and then `signoff run --release` of the
-three configurations, are still to be made.
+0.507 ns from the mean arrival (0.5 ns allowed). Commits `4bfb6e6` and
+`4178b83` bound the moves by arrival and give far sinks a buffer fed from
+their leaf's input net (run 17). Run 18, the closing run (one `make signoff
+RECORD=--record` in a clean clone of `02bff41`, record `57c90a2`), gave
+`SIGNOFF PASS` for `rxbf_slice-lp` with 32 checks passed: 40.91 mW (goal
+47.0), clock 8.91 mW (goal 15.0), setup +0.480 ns, hold +0.105 ns, shift
+setup +22.52 ns, port registers within 0.161 ns of the mean arrival, clock
+slew 107 ps, loops +1.091 and +0.989 ns with no exception, 0.083% drop, DRC
+and LVS clean, frozen pins and outline against release 1.1, impulse and
+step bit exact on the final netlist; the same run passed `rxbf_slice` and
+`rxbf_slice-sat` again, and the project's checks passed on all three
+databases. The release run of the three configurations in that tree is
+still to be made.
 
 ## Tools
 
@@ -193,7 +198,7 @@ floorplan check. Other targets:
 | `make route` | flow through detailed routing (`make grt` stops after global routing) |
 | `make eco` | ECO stage on the routed database (`flow/eco.tcl`, flow variant `eco`) |
 | `make finish` | the ECO stage, then the final database and GDS |
-| `make signoff` | `make flows`, then the whole `signoff run` of the three configurations (`rxbf_slice`, `rxbf_slice-sat`, `rxbf_slice-lp`) side by side and the project's checks on each final database (`RECORD=--record` writes `runs/signoff.csv`) |
+| `make signoff` | `make flows`, then the whole `signoff run` of the three configurations (`rxbf_slice`, `rxbf_slice-sat`, `rxbf_slice-lp`) side by side and the project's checks on each final database (`RECORD=--record` writes `runs/signoff.csv`); 3 h 3 min from a clean clone in run 18 |
 | `make checks` | the project's checks on the final database: floorplan, filter loops, scan shift, four-state reset, clock report, and the read-back of the hand-off views |
 | `make loop-check` | worst slack of each filter loop in both modes, with every exception of the mode listed |
 | `make views` | hand-off views into `build/views`: GDS, LEF with the L outline, Liberty per mode and corner, SPEF per corner, netlists, SDC, chain pin order (`make write-views` from the final database alone) |
