@@ -403,8 +403,9 @@ Release 1.2 implements exactly the function of release 1.1 again, with a
 clock tree built for power and with spare cells, on release 1.0's
 floorplan. The outline, the pins, their order, the SRAM places and the grid
 are those of releases 1.0 and 1.1, so a die planned with the 1.1 abstract
-takes the 1.2 slice in place. The changes for the die are given in the
-following table.
+takes the 1.2 slice in place. Release 1.2 is signed off at the flow inputs
+of commit ``02bff41`` (run 18, with its release run). The changes for the
+die are given in the following table.
 
 .. table:: Changes from release 1.1 to 1.2
 

@@ -14,9 +14,11 @@ its views (1 h 50 min), then the three sign-off runs side by side (``-j 4``
 each) and the project's checks on the three final databases. The target
 exited 0. The record it wrote to ``runs/signoff.csv`` is committed as
 ``57c90a2``; only the ``rxbf_slice-lp`` rows were added, the rows of
-releases 1.0 and 1.1 came out unchanged. The release run
-(``signoff run --release`` of the three configurations in that tree) has
-not been made yet::
+releases 1.0 and 1.1 came out unchanged. The tree was then moved on to
+``de769c6``, which changes only this record, the README, the integration
+notes and the picture (no flow input changed since ``02bff41``), and the
+release run of the three configurations was made in it (section 4). The
+record run's verdicts were::
 
    SIGNOFF PASS rxbf_slice: 31 passed; not applicable: frozen, levels, record
    SIGNOFF PASS rxbf_slice-sat: 31 passed; not applicable: levels, faults, record
@@ -91,5 +93,45 @@ or fewer, and the read-back of the views.
 =============
 
 Density was not checked (left to the die). The SRAMs are the kit's black
-boxes in DRC and LVS. The release run of the three configurations is the
-next step and has not been made.
+boxes in DRC and LVS. The release run did not run the project's checks
+again; they were run on the same three databases by the record run
+(section 2).
+
+4 Release run
+=============
+
+In the same tree, at commit ``de769c6`` with its ``build/`` of the record
+run and nothing rebuilt, the three configurations ran side by side, from
+09:13 to 10:04 (51 min), each as ``signoff run signoff/NAME.toml --release
+-j 4 --out build/signoff_release/NAME``. Each exited 0 and nothing is
+pending. The ``record`` check compared each run's figures with the
+committed ``runs/signoff.csv`` (16 of 16 items each), and ``rebuilt`` found
+every committed view equal to the one in ``build/``::
+
+   PASS  rebuilt      7 of 7 items passed, 1 s
+   PASS  drc          3 of 3 items passed, 1151 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... power_mw=54.291 period_ns=10 setup_slack_ns=0.22557 hold_slack_ns=0.091481 ...
+   SIGNOFF PASS rxbf_slice: 32 passed; not applicable: frozen, levels
+
+   PASS  rebuilt      7 of 7 items passed, 2 s
+   PASS  frozen       5 of 5 items passed, 180 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... power_mw=54.313 period_ns=10 setup_slack_ns=0.22557 hold_slack_ns=0.091489 ...
+   SIGNOFF PASS rxbf_slice-sat: 32 passed; not applicable: levels, faults
+
+   PASS  rebuilt      8 of 8 items passed, 1 s
+   PASS  frozen       4 of 4 items passed, 146 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 222 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... power_mw=40.914 period_ns=10 setup_slack_ns=0.47996 hold_slack_ns=0.10472 ...
+   SIGNOFF PASS rxbf_slice-lp: 33 passed; not applicable: levels
+
+``record`` is applicable in the release run because it compares with the
+committed record instead of writing one, which is why each configuration
+has one check more passed than in the record run. ``faults`` is not
+applicable to ``rxbf_slice-sat``, whose configuration lists no fault.
+
+Release 1.2 is therefore the flow inputs of commit ``02bff41``: clone
+``02bff41``, record ``57c90a2``, release run at ``de769c6``.

@@ -35,7 +35,11 @@ excluded. A dash marks a figure that the run did not reach.
    18  1.2 closing run, clean clone  GDS, sign-off        +0.480 0.00   +0.105  0        0     55.4% routed            +1.091    +0.989
    === ============================= ==================== ====== ====== ======= ======== ===== ======================= ========= =========
 
-Run 16 is release 1.2 again from the clock tree with far clock sinks moved
+Run 18 is release 1.2's closing run, a whole ``make signoff RECORD=--record``
+in a clean clone of ``02bff41``, and its release run of the three
+configurations in the same tree (``signoff run --release``, all three
+``SIGNOFF PASS``; see its record, section 4). Run 17 is the clock tree trial
+of far-sink buffers that led to it. Run 16 is release 1.2 again from the clock tree with far clock sinks moved
 (slew met, one port register 0.507 ns from the mean against 0.5 ns). Run
 15 is release 1.2's first full run in the working tree, with its sign-off
 (40.92 mW on the workload, failed on the clock-pin slew of seven pins), and

@@ -17,13 +17,16 @@ logic band, the notch at the northeast corner, the clock tree's `buf_4`
 `runs/routed.png` show the placed units and the routed slice of release 1.0.
 
 Release 1.2 implements release 1.1's function again with a clock tree built
-for power and with spare cells, on the same floorplan and pins. Its first
-closing run, run 18 (one `make signoff RECORD=--record` in a clean clone
-of commit `02bff41`), gave `SIGNOFF PASS` for release 1.2 with nothing
-pending: 40.91 mW on the workload against 54.3 mW for release 1.1 (clock
-8.91 mW against 22.3 mW), and the same run passed releases 1.0 and 1.1
-again. Its release run (`signoff run --release` of the three
-configurations) has not been made yet. Release 1.1
+for power and with spare cells, on the same floorplan and pins, and is
+**signed off** at the flow inputs of commit `02bff41`. Its closing run,
+run 18 (one `make signoff RECORD=--record` in a clean clone of `02bff41`,
+record committed as `57c90a2`), gave `SIGNOFF PASS` for release 1.2 with
+nothing pending: 40.91 mW on the workload against 54.3 mW for release 1.1
+(clock 8.91 mW against 22.3 mW), and the same run passed releases 1.0 and
+1.1 again. The release run in that tree (`signoff run --release` of the
+three configurations at `de769c6`, which changes only documents) gave
+`SIGNOFF PASS` for all three (`runs/18_release_1_2_closing.rst`, section
+4). Release 1.1
 adds the saturation flags SAT0 and SAT1 (STATUS bits 10 and 11) as an ECO on
 release 1.0's final database, and is **signed off** at commit `3da5f4e`
 (run 13, `runs/13_release_1_1.rst`). Release 1.0 (commit `0d7fb24`) passed
@@ -93,7 +96,8 @@ Open and listed, none of them a sign-off item:
   record). Release 1.2's flow repairs with `scan_en` held low, and its final
   figure equals sign-off's (+0.480 ns in run 18).
 
-Nothing is pending for release 1.2; its release run is still to be made.
+Nothing is pending for release 1.2, and its release run passed (run 18,
+section 4).
 Weaknesses listed for release 1.2: sinks of gated
 nets that have no other leaf of their domain within 150 um stay on their
 leaf unless their slow-corner clock slew passes 0.2 ns; power recovery is off (run 14); the spare clusters along the
@@ -165,8 +169,10 @@ slew 107 ps, loops +1.091 and +0.989 ns with no exception, 0.083% drop, DRC
 and LVS clean, frozen pins and outline against release 1.1, impulse and
 step bit exact on the final netlist; the same run passed `rxbf_slice` and
 `rxbf_slice-sat` again, and the project's checks passed on all three
-databases. The release run of the three configurations in that tree is
-still to be made.
+databases. The release run of the three configurations in that tree, at
+`de769c6` with no flow input changed, gave `SIGNOFF PASS` for
+`rxbf_slice` (32 passed), `rxbf_slice-sat` (32 passed) and
+`rxbf_slice-lp` (33 passed), nothing pending.
 
 ## Tools
 
