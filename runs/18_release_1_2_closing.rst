@@ -74,10 +74,50 @@ The flow's final report of release 1.2 read setup +0.480 ns and hold
 
 The insertion and spread are the clock report's (``scripts/clock_report.tcl``
 on the flow's extraction at each corner); the port-register figure is
-sign-off's. Power by unit and the clock group by component were analysed on
-run 15's sign-off power files (run 15 record, sections 1 and 2); this run's
-were not split again. Hold cells were 1,229 after the tree and 226 more in
-the routed stage's pass (run 17, same flow inputs).
+sign-off's. Hold cells were 1,229 after the tree and 226 more in the routed
+stage's pass (run 17, same flow inputs), against 1,706 in release 1.1.
+
+The clock report of the 1.2 database counts 1,401 leaves of ``clk``, none
+above eight sinks, against 1,113 in release 1.1 (run 15 record)::
+
+   sinks    1    2    3    4    5    6    7    8
+   leaves   7   65   37  361  376  332  193   30
+
+By unit, from ``scripts/power_groups.py`` on the power files of this tree's
+release run (section 4) of releases 1.1 and 1.2, whose totals equal the
+record run's (54.31 and 40.91 mW):
+
+.. table:: Power by unit on the workload, mW
+
+   ============================== ============= =============
+   unit                           release 1.1   release 1.2
+   ============================== ============= =============
+   cells added by the tree        19.97         7.74
+   four lanes                     19.47         18.57
+   column sum                     4.91          4.83
+   top level                      4.24          4.36
+   delay select                   3.15          3.08
+   pass control                   0.84          0.84
+   weight and start tables        0.60          0.39
+   the rest                       1.12          1.11
+   ============================== ============= =============
+
+The clock group of release 1.2 by cell (the names the tree builder gave;
+``other`` holds the clock gates, the root and the far-sink buffers)::
+
+   leaf of a gated net    sg13g2_buf_4            1177      3.06 mW
+   trunk                  sg13g2_buf_8             420      2.05 mW
+   leaf                   sg13g2_buf_4             181      1.25 mW
+   delay                  sg13g2_buf_4             203      1.18 mW
+   other                  sg13g2_slgcp_1           319      0.66 mW
+   trunk                  sg13g2_buf_4             337      0.66 mW
+   other                  sg13g2_buf_16              1      0.03 mW
+   other                  sg13g2_buf_4               8      0.02 mW
+
+Release 1.1's clock group held 2,570 ``buf_16`` trunk, leaf and delay cells
+(21.10 mW) and the same 319 clock gates (0.77 mW). The counts by size agree
+with the clock report once ``hclk``'s 31 ``buf_4`` and 4 ``buf_8`` are added
+to ``clk``'s.
 
 2 Project checks
 ================
