@@ -43,6 +43,8 @@ include flow/flow.mk
 include eco/sat.mk
 include eco/sat_layout.mk
 include lp/lp.mk
+include eco/mute.mk
+include eco/mute_layout.mk
 
 early: place
 	signoff run $(CONFIG) --early $(FLOW_PLACED_ODB) --out build/signoff/early
@@ -58,11 +60,15 @@ floorplan-check: place
 # them side by side
 ci: ci-function ci-layout
 
-# Release 1.1's bench runs beside the function checks of release 1.0
-ci-function: model-test script-tests sat-src
+# The benches of releases 1.1 and 1.3 run beside the function checks of
+# release 1.0
+ci-function: model-test script-tests sat-src mute-src
+	$(PYTHON) $(MUTE_SRC)/model/test_model.py
 	$(MAKE) function & function=$$!; \
+	$(MAKE) mute-bench & mute=$$!; \
 	$(MAKE) sat-bench; sat=$$?; \
-	wait $$function && exit $$sat
+	wait $$mute; mute=$$?; \
+	wait $$function && [ $$sat -eq 0 ] && [ $$mute -eq 0 ]
 
 # The project's own checks on bad inputs that must fail them
 script-tests:

@@ -248,7 +248,36 @@ signed 20-bit value. For an accepted row, column ``c`` gives
 
 where ``prod_n[c]`` is channel ``n``'s product for that column.
 
-5.5 Partial-sum chain
+5.5 Channel mute
+----------------
+
+In release 1.3, ``ELEM.MUTE0`` and ``ELEM.MUTE1`` take a channel out of the
+partial sums, so that a probe element that has died or turned noisy adds
+nothing to the image. While MUTEn is 1, ``prod_n[c]`` is zero for all eight
+columns of every row, so an accepted row gives
+``psum_out[c] = psum_in[c] + prod_m[c]`` with ``m`` the other channel, and a
+row with both channels muted passes unchanged. The mute changes nothing
+else: the filter, the records and banks, the pointers, the weights, the
+flags, ``psum_out_valid`` and the latency of the partial-sum chain are the
+same as with the bit at 0, and with both bits at 0 the slice behaves exactly
+as release 1.2.
+
+The mute acts where a row's products are formed. A write of ELEM served in
+compute cycle s applies its MUTE bits to the stream rows of cycle s - 6 and
+later (the ``dly_valid`` cycle of section 5.2), and the rows before keep the
+MUTE bits that were set before the write. ELEM cannot be written during a
+pass (section 7.1), but a pass ends when its last row is accepted, before
+that row's products are formed. For a last row in cycle t, ACTIVE reads 0
+from cycle t + 2, so the earliest ELEM write after the pass is served in
+cycle t + 2 and mutes or unmutes the rows of cycles t - 4 to t. A die that
+changes MUTE between images must wait until the last partial-sum row of the
+image has left, 11 cycles after the last stream row (section 8).
+
+Both bits are cleared by the compute reset, written with every ELEM write and
+read back with ELEM. Releases 1.0 to 1.2 read bits 7 and 23 of ELEM as zero
+and ignore writes to them.
+
+5.6 Partial-sum chain
 ---------------------
 
 A partial-sum row on ``psum_in`` in cycle t leaves on ``psum_out`` in cycle
@@ -273,7 +302,8 @@ lives in the compute domain. Reserved bits read as zero and ignore writes.
    0x004     STATUS       R/W1C  0       see table below
    0x008     COEF0        RW     0       [13:0] a1, [29:16] a2 of channel 0 (pending)
    0x00C     COEF1        RW     0       [13:0] a1, [29:16] a2 of channel 1 (pending)
-   0x010     ELEM         RW     0       [6:0] e_0, [22:16] e_1 (unsigned)
+   0x010     ELEM         RW     0       [6:0] e_0, [7] MUTE0, [22:16] e_1, [23] MUTE1
+                                          (e_0 and e_1 unsigned; MUTE from release 1.3)
    0x014     GEOM         RW     see     [3:0] GROUPS - 1 (reset 15), [25:16] ROWS (reset 512)
    0x018     APER         RW     0       [7:0] SLOPE, [25:16] ROW_OFFSET (both unsigned)
    0x01C     STEER        RW     0       [11:0] OFFSET (signed), [23:16] STEER (signed), read back
@@ -440,6 +470,8 @@ following table.
    row with no pass                       ignored
    SRAM write and read on port A          the write wins; port A reads when free
    STATUS W1C and a flag event            flag stays set
+   ELEM write with MUTE in cycle s just   applies to stream rows from cycle s - 6 (5.5)
+   after a pass's last row
    STATUS read and a SAT event            the read sees the flag from cycle t + 4 (6)
    transfer while compute is in reset     ERROR
    compute reset during a transfer        ERROR, the transfer is not carried out later

@@ -820,3 +820,106 @@ its scan patterns. The chains keep their ports and clocks. The GDS, the
 netlists, the SPEF and the timing models change. The LEF keeps the outline,
 the pins and their order of release 1.1, so a die planned with the 1.1
 abstract takes the 1.2 slice in place.
+
+13 Release 1.3
+==============
+
+13.1 Channel mute
+-----------------
+
+Release 1.3 adds MUTE0 and MUTE1 to ELEM (bits 7 and 23), so that the die
+can take a channel whose probe element has died or turned noisy out of the
+partial sums. The interface document, sections 5.5 and 6, defines them.
+Each bit is a register on the ELEM write, reset by the compute reset and read
+back with ELEM. Each lane gates the D input of its stage-7 accept register,
+``stage7_accept <= stage6_accept & ~mute``, so a muted channel's rows reach
+the product stage as not accepted and their products load zero. The product
+register loads zero after the last unmuted row and holds it, as it does after
+the last row of a pass. Filters, records, pointers, weights, flags and the
+partial-sum chain are not touched.
+
+The gate stands before a register because the mute net crosses up to
+1.7 mm of the core, and a metal-only change cannot size a cell on a path
+that misses. From the stage-6 register to the stage-7 register the path
+has only the gate and its wires. A gate between the accept register and the
+multiplier would have put the whole mute net in series with the 12 x 8
+multiplier.
+
+Release 1.3 is made as a metal-only ECO on release 1.2's final database.
+No cell is added, removed, moved or resized, the fill and tie cells stay,
+and only Metal1 to Metal5 and Via1 to Via4 change. The release 1.0 sources
+stay as released. The RTL, model, case and testbench changes are a second
+patch on top of release 1.1's, applied to a copy of its own and synthesized
+with the release 1.0 settings, and that netlist is the reference of the
+equivalence check.
+
+13.2 Spare cells of the ECO
+---------------------------
+
+The spares were chosen from the spare cluster table of release 1.2 by the
+reach of their pins. A spare cannot move out from under a release 1.2 wire,
+so each pin that the change uses was measured against the Metal2 of every
+other net on the routed database (a Via1 landing at least 0.4 um from any
+other Metal2 shape). The cells in the following table have such a landing
+on every pin they use. The tie nets of the cluster that cover some outputs
+are rerouted anyway, since they lose the pins that the change takes.
+
+.. table:: Spare cells used in release 1.3
+
+   ========================== ========================= ===============================
+   function                   cell                      place (um)
+   ========================== ========================= ===============================
+   MUTE0 register             ``spare_13_sdfrbp_0``     1352, 514
+   MUTE1 register             ``spare_13_sdfrbp_1``     1361, 510
+   scan hop delay             ``spare_13_dlygate4sd3_0`` 1352, 533
+   MUTE0 repeater             ``spare_23_buf_0``        1375, 809
+   MUTE1 repeater             ``spare_14_buf_0``        1632, 525
+   lane 0 gate (NOR2)         ``spare_20_nor2_2``       622, 752
+   lane 1 gate (NOR2)         ``spare_23_nor2_3``       1392, 801
+   lane 2 gate (NOR2)         ``spare_10_nor2_2``       621, 525
+   lane 3 gate (NOR2)         ``spare_25_nor2_3``       1888, 726
+   read-back, bit 7           ``spare_13_inv_3``,        1378, 529 and 1351, 525
+                              ``spare_13_a21oi_0``
+   read-back, bit 23          ``spare_13_inv_0``,        1350, 529 and 1361, 522
+                              ``spare_13_a21oi_1``
+   ========================== ========================= ===============================
+
+Each lane's gate is a NOR2 of the mute bit and the stage-6 accept register's
+Q_N output, which release 1.2 leaves open, so one gate serves a lane. Cluster
+13 stands by the configuration registers, and each repeater stands on the
+way from it to its channel's lanes. The read data of ELEM bits 7 and 23 is
+the AOI21 that forms each bit's register term (``_6807_`` and ``_7270_``). Its
+A2 input is low when a selected register has the bit set, and its B1 input
+holds the bit low outside the register space. The old A2 term is inverted,
+and an AOI21 of the decoded ELEM index (``_3134_``) and the mute bit with
+that inverse drives A2 again, so an ELEM read returns the mute bit.
+
+The change cuts the following pins from their nets: the D input of each
+lane's stage-7 accept register (from ``stage6_accept``), A2 of ``_6807_``
+and ``_7270_``, the scan input of weight entry 23 bit 3, and every input of
+the used spares from its tie net. It joins the mute registers' D inputs to
+write data bit 7 (``net5818``) and ``req_wdata[23]``, their clocks to the
+two leaves of the ELEM register's gated clock, their resets to ``net8025``
+and their scan enables to ``net9652``. With the 17 nets that the change
+creates, 42 nets change their pins, and one tie net loses all its loads and
+keeps only its tie cell. These 42 nets are the plan's figure for the nets
+that are routed again.
+
+13.3 Clock, reset and scan
+--------------------------
+
+The ELEM register's gated clock has two leaves of seven flops each, 100 and
+140 um from cluster 13, within the flow's clock reach of 150 um. Each mute
+register joins one of them, so each leaf drives eight flops, the Liberty
+fanout limit, and the register loads only on an ELEM write, without a hold
+multiplexer. The clock report's rule for a spare cluster becomes the sinks of
+its nearest leaf plus the cluster's unused spare flops, at most eight. In
+release 1.3, ``clk`` has 7,127 sinks, two more than in release 1.2.
+
+The two registers join the chain whose link runs from weight entry 23 bit 1
+to bit 3, 17 and 19 um from the cluster: bit 1 drives MUTE0's scan input,
+MUTE0 drives MUTE1's, and MUTE1 drives bit 3's through the cluster's delay
+cell. That chain grows by two and no chain end moves. On the placed
+database with estimated wires, the hop out of MUTE1 held by 0.10 ns at the
+fast corner without the delay cell and by 0.38 ns with it, and the hop in by
+0.14 ns. The die must regenerate its scan patterns.

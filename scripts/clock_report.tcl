@@ -15,7 +15,8 @@
 # hold. It fails when a file, a clock or its sinks are missing, or when an
 # arrival cannot be read. It also lists the clock buffers and the leaves of
 # each clock, and fails on a leaf above the kit's fanout limit of 8 and on
-# a spare cluster whose nearest leaf has more than six sinks.
+# a spare cluster whose nearest leaf could not take the cluster's unused
+# spare flops within that limit.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 
@@ -266,14 +267,23 @@ foreach clock $clocks {
 # Spare clusters
 # ==========================================================================
 
-# A cluster must stay within reach of a leaf that can still take its two
-# flops, so the nearest leaf to its centre keeps at most six sinks. The
-# distance is Manhattan, as the spare placement measures it.
-set spare_leaf_limit 6
+# A cluster must stay within reach of a leaf that can still take its
+# unused spare flops (Q open), so the nearest leaf to its centre keeps at
+# most eight sinks with them. The distance is Manhattan, as the spare
+# placement measures it.
+set spare_leaf_limit 8
 set clusters {}
+set unused_flops {}
 foreach inst [$block getInsts] {
     if {[regexp {^(spare_[0-9]+)_} [$inst getName] -> cluster]} {
         dict lappend clusters $cluster [$inst getLocation]
+        if {![dict exists $unused_flops $cluster]} {
+            dict set unused_flops $cluster 0
+        }
+        set output [$inst findITerm Q]
+        if {$output ne "NULL" && [$output getNet] eq "NULL"} {
+            dict incr unused_flops $cluster
+        }
     }
 }
 
@@ -282,7 +292,7 @@ if {[dict size $clusters] == 0} {
     puts "Spare clusters: none"
 } else {
     puts "Spare clusters: [dict size $clusters]"
-    puts [format "  %-10s %9s %9s %11s %6s  %s" cluster "x um" "y um" "distance um" sinks "nearest leaf"]
+    puts [format "  %-10s %9s %9s %11s %6s %6s  %s" cluster "x um" "y um" "distance um" sinks unused "nearest leaf"]
     foreach cluster [lsort -dictionary [dict keys $clusters]] {
         set points [dict get $clusters $cluster]
         set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points])}]
@@ -296,10 +306,11 @@ if {[dict size $clusters] == 0} {
             }
         }
         lassign $nearest leaf_name distance sinks
-        puts [format "  %-10s %9.1f %9.1f %11.1f %6d  %s" $cluster [expr {$x / $dbu}] [expr {$y / $dbu}] \
-            [expr {$distance / $dbu}] $sinks $leaf_name]
-        if {$sinks > $spare_leaf_limit} {
-            puts "CLOCKS FAIL: spare cluster $cluster lies nearest to leaf $leaf_name with $sinks sinks, above $spare_leaf_limit"
+        set unused [dict get $unused_flops $cluster]
+        puts [format "  %-10s %9.1f %9.1f %11.1f %6d %6d  %s" $cluster [expr {$x / $dbu}] [expr {$y / $dbu}] \
+            [expr {$distance / $dbu}] $sinks $unused $leaf_name]
+        if {$sinks + $unused > $spare_leaf_limit} {
+            puts "CLOCKS FAIL: spare cluster $cluster lies nearest to leaf $leaf_name with $sinks sinks and $unused unused spare flops, above $spare_leaf_limit"
             set status 1
         }
     }

@@ -18,7 +18,8 @@ set gate  ""
 foreach inst [$block getInsts] {
     set name   [$inst getName]
     set master [[$inst getMaster] getName]
-    if {$spare eq "" && [string match "spare_*" $name] && [string match "sg13g2_sdfrbp_*" $master]} {
+    if {$spare eq "" && [string match "spare_*" $name] && [string match "sg13g2_sdfrbp_*" $master]
+        && [[$inst findITerm Q] getNet] eq "NULL"} {
         set spare $inst
     }
     if {$gate eq "" && ![string match "spare_*" $name] && $master eq "sg13g2_nand2_1" && ![$inst isDoNotTouch]} {
