@@ -247,6 +247,31 @@ and the bench run or flow run that covers it. Bench runs are named by their
      - A later metal-only change that uses a spare flop must join its clock pin to ``clk``. With every leaf at eight sinks the join fails ``electrical``, and a copied leaf driver or a hold buffer on the new scan hop is a new cell.
      - The leaf nearest each cluster keeps at most six sinks, and each cluster holds one delay cell and one ``buf_4``.
      - the clock report's cluster lines and the spare cluster table of release 1.2
+   * - M1
+     - serious
+     - With the mute gate between a lane's accept register and its product cone, the one-cycle path runs from the mute register by the configuration registers across about 1.7 mm to lane 0, through the gate and the 12 x 8 multiplier, on a slice with 0.48 ns of setup slack. A metal-only change cannot size a cell, so a miss would have no remedy.
+     - The gate drives the D input of each lane's stage-7 accept register (``stage7_accept <= stage6_accept & ~mute``), a register-to-register path with nothing after the gate, and the RTL patch is written the same way (specification, section 13.1).
+     - sign-off setup at the slow corner and hold at the fast corner on the 1.3 database, sign-off ``rtl`` and ``equiv``
+   * - M2
+     - serious
+     - Release 1.1's held-wire route converged only after its new cells were moved into gaps free of neighbouring cells and Metal2. Spare cells cannot move, release 1.2's router was free to cover their pins with Metal2, and release 1.1's fallback (a full reroute with repair) adds and sizes cells, which fails ``frozen`` base layers.
+     - Spares are chosen by the reach of their pins against the Metal2 of the routed database (section 13.2). The route may release and reroute named neighbouring nets under a goal on the nets rerouted. No fallback adds, moves or sizes a cell.
+     - sign-off ``frozen`` (base layers) and ``drc`` on the 1.3 database, the ECO record's nets rerouted
+   * - M3
+     - serious
+     - A pass ends when its last row is accepted, so an ELEM write served in the first cycles after ACTIVE falls gets OKAY and loads MUTE while up to five rows of the image are still in the lanes. Those rows' products change, and the plan said that a mute never changes within an image.
+     - The mute applies to every row whose stage-7 accept loads after the MUTE register does, that is to the stream rows from cycle s - 6 for a write served in cycle s (interface, section 5.5). The contention table, the model and a bench case state and hold it.
+     - the bench's sweep of ELEM writes after a pass in the ``directed`` run, bit exact against the model, on the RTL and on the 1.3 netlist (sign-off ``bench`` and ``gatesim``)
+   * - M4
+     - minor
+     - Nineteen of the 39 cluster leaves already have six sinks, and the clock report fails a cluster leaf above six, so a mute flop joined to its own cluster's leaf fails the report. Two flops from two clusters also need two scan hops with one delay cell each.
+     - Both mute flops come from one cluster, on leaves within the clock reach of 150 um, and join one chain next to each other. A leaf with a used spare flop may hold eight sinks, and the report's rule becomes the leaf's sinks plus the cluster's unused spare flops, at most eight (section 13.3).
+     - the project's clock report and scan-shift check on the 1.3 database, sign-off ``electrical`` and ``clocks``
+   * - M5
+     - minor
+     - The bench holds twelve runs at most, and release 1.1's design description already lists twelve, so a separate mute run fails ``bench``.
+     - The mute cases join the ``directed`` run.
+     - sign-off ``bench`` and ``gatesim`` of release 1.3
 
 2 Open points
 =============
