@@ -87,53 +87,60 @@ ci-layout:
 # Every check runs, and the target fails at the end if any of them failed.
 # RECORD=--record writes the run's figures to runs/signoff.csv. The flows
 # of release 1.0 and release 1.2 run side by side, release 1.1's ECO
-# follows release 1.0, and the three sign-off runs then share the machine
-# while the project's own checks run on each final database. A flow repeats
-# bit for bit only at a fixed thread count: release 1.0 was built and
-# released at eight threads (runs 10 and 13), so it keeps eight, and
-# release 1.2 runs at seven, the count its committed views were written at,
-# fifteen threads in all on fifteen cores.
-RECORD           ?=
+# follows release 1.0 and release 1.3's follows release 1.2, and the four
+# sign-off runs then share the machine while the project's own checks run
+# on each final database. A flow repeats bit for bit only at a fixed thread
+# count: release 1.0 was built and released at eight threads (runs 10 and
+# 13), so it keeps eight, and release 1.2 and the release 1.3 ECO run at
+# seven, the count their committed views were written at, fifteen threads
+# in all on fifteen cores.
+RECORD            ?=
 RELEASE10_THREADS ?= 8
-LP_FLOW_THREADS  ?= 7
-SIGNOFF_JOBS     ?= 4
+LP_FLOW_THREADS   ?= 7
+SIGNOFF_JOBS      ?= 3
+RELEASES          := 10 sat lp mute
 
 flows:
 	mkdir -p build
 	status=0; \
 	$(MAKE) --no-print-directory views sat-views sat-synth THREADS=$(RELEASE10_THREADS) > build/flows_10_11.log 2>&1 & release10=$$!; \
-	$(MAKE) --no-print-directory lp-views LP_THREADS=$(LP_FLOW_THREADS) > build/flows_12.log 2>&1 & release12=$$!; \
+	$(MAKE) --no-print-directory lp-views mute-views mute-synth LP_THREADS=$(LP_FLOW_THREADS) \
+	    MUTE_THREADS=$(LP_FLOW_THREADS) THREADS=$(LP_FLOW_THREADS) > build/flows_12_13.log 2>&1 & release12=$$!; \
 	wait $$release10 || status=1; \
 	wait $$release12 || status=1; \
-	tail -n 5 build/flows_10_11.log build/flows_12.log; \
+	tail -n 5 build/flows_10_11.log build/flows_12_13.log; \
 	exit $$status
 
 signoff: flows
 	mkdir -p build/checks
 	status=0; \
-	{ for release in 10 sat lp; do \
+	{ for release in $(RELEASES); do \
 	      case $$release in \
-	          10)  args="" ;; \
-	          sat) args="CHECK_RESULTS=$(SAT_RESULTS) CHECK_VIEWS=$(SAT_VIEW_DIR) CHECK_CONFIG=$(SAT_CONFIG)" ;; \
-	          lp)  args="CHECK_RESULTS=$(LP_ECO_RESULTS) CHECK_VIEWS=$(LP_VIEW_DIR) CHECK_CONFIG=$(LP_CONFIG)" ;; \
+	          10)   args="" ;; \
+	          sat)  args="CHECK_RESULTS=$(SAT_RESULTS) CHECK_VIEWS=$(SAT_VIEW_DIR) CHECK_CONFIG=$(SAT_CONFIG)" ;; \
+	          lp)   args="CHECK_RESULTS=$(LP_ECO_RESULTS) CHECK_VIEWS=$(LP_VIEW_DIR) CHECK_CONFIG=$(LP_CONFIG)" ;; \
+	          mute) args="CHECK_RESULTS=$(MUTE_RESULTS) CHECK_VIEWS=$(MUTE_VIEW_DIR) CHECK_CONFIG=$(MUTE_CONFIG)" ;; \
 	      esac; \
 	      $(MAKE) --no-print-directory checks $$args > build/checks/checks_$$release.log 2>&1; \
 	      echo $$? > build/checks/checks_$$release.status; \
 	  done; } & checks=$$!; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(RECORD) --out build/signoff/$(DESIGN) \
-	    > build/checks/signoff_10.log 2>&1 & release10=$$!; \
-	signoff run $(SAT_CONFIG) -j $(SIGNOFF_JOBS) $(RECORD) --out build/signoff/$(DESIGN)_sat \
-	    > build/checks/signoff_sat.log 2>&1 & release11=$$!; \
-	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) $(RECORD) --out build/signoff/$(DESIGN)_lp \
-	    > build/checks/signoff_lp.log 2>&1 & release12=$$!; \
-	wait $$release10 || status=1; \
-	wait $$release11 || status=1; \
-	wait $$release12 || status=1; \
+	pids=""; \
+	for release in $(RELEASES); do \
+	    case $$release in \
+	        10)   config=$(CONFIG);      out=$(DESIGN) ;; \
+	        sat)  config=$(SAT_CONFIG);  out=$(DESIGN)_sat ;; \
+	        lp)   config=$(LP_CONFIG);   out=$(DESIGN)_lp ;; \
+	        mute) config=$(MUTE_CONFIG); out=$(DESIGN)_mute ;; \
+	    esac; \
+	    signoff run $$config -j $(SIGNOFF_JOBS) $(RECORD) --out build/signoff/$$out \
+	        > build/checks/signoff_$$release.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
 	wait $$checks; \
-	for release in 10 sat lp; do \
+	for release in $(RELEASES); do \
 	    echo "== sign-off, $$release"; cat build/checks/signoff_$$release.log; \
 	done; \
-	for release in 10 sat lp; do \
+	for release in $(RELEASES); do \
 	    echo "== project checks, $$release"; cat build/checks/checks_$$release.log; \
 	    grep -qx 0 build/checks/checks_$$release.status || status=1; \
 	done; \

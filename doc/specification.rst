@@ -875,7 +875,7 @@ are rerouted anyway, since they lose the pins that the change takes.
    MUTE0 repeater             ``spare_23_buf_0``        1375, 809
    MUTE1 repeater             ``spare_14_buf_0``        1632, 525
    lane 0 gate (NOR2)         ``spare_20_nor2_2``       622, 752
-   lane 1 gate (NOR2)         ``spare_23_nor2_3``       1392, 801
+   lane 1 gate (MUX2)         ``spare_23_mux2_1``       1390, 790
    lane 2 gate (NOR2)         ``spare_10_nor2_2``       621, 525
    lane 3 gate (NOR2)         ``spare_25_nor2_3``       1888, 726
    read-back, bit 7           ``spare_13_inv_3``,        1378, 529 and 1351, 525
@@ -885,7 +885,11 @@ are rerouted anyway, since they lose the pins that the change takes.
    ========================== ========================= ===============================
 
 Each lane's gate is a NOR2 of the mute bit and the stage-6 accept register's
-Q_N output, which release 1.2 leaves open, so one gate serves a lane. Cluster
+Q_N output, which release 1.2 leaves open, so one gate serves a lane. Lane
+1's Q_N pin has no landing clear of the Metal2 of its neighbouring net
+``_07073_``, which shorted to it in the first route however that net was
+routed, so lane 1's gate is a MUX2 that passes ``stage6_accept`` and selects
+its other input, left on its tie net, while the mute bit is set. Cluster
 13 stands by the configuration registers, and each repeater stands on the
 way from it to its channel's lanes. The read data of ELEM bits 7 and 23 is
 the AOI21 that forms each bit's register term (``_6807_`` and ``_7270_``). Its
@@ -900,10 +904,11 @@ and ``_7270_``, the scan input of weight entry 23 bit 3, and every input of
 the used spares from its tie net. It joins the mute registers' D inputs to
 write data bit 7 (``net5818``) and ``req_wdata[23]``, their clocks to the
 two leaves of the ELEM register's gated clock, their resets to ``net8025``
-and their scan enables to ``net9652``. With the 17 nets that the change
-creates, 42 nets change their pins, and one tie net loses all its loads and
-keeps only its tie cell. These 42 nets are the plan's figure for the nets
-that are routed again.
+and their scan enables to ``net9652``. With the 16 nets that the change
+creates, 41 nets change their pins, and one tie net loses all its loads and
+keeps only its tie cell. These 41 nets are the plan's figure for the nets
+that are routed again. A neighbouring net that the route must release adds
+to it, and only with its name and reason in the ECO's run record.
 
 13.3 Clock, reset and scan
 --------------------------

@@ -86,8 +86,8 @@ proc join_pin {name net_name} {
     puts "MUTE: join $name to $net_name"
 }
 
-# Every input of a used spare leaves its tie net
-proc release {inst_name} {
+# Every input of a used spare leaves its tie net, except those named
+proc release {inst_name {tied {}}} {
     set inst [instance $inst_name]
     if {![string match spare_* $inst_name]} {
         error "MUTE: $inst_name is not a spare cell"
@@ -95,6 +95,7 @@ proc release {inst_name} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] in $tied} continue
         if {![string match spare_*_low_* [$net getName]]} {
             error "MUTE: [$inst_name]/[[$iterm getMTerm] getName] is on [$net getName], not a tie net"
         }
@@ -160,9 +161,12 @@ foreach channel {0 1} {
 # ==========================================================================
 
 # stage7_accept <= stage6_accept & ~mute, as NOR2 of the stage-6 register's
-# unused Q_N and the mute bit
+# unused Q_N and the mute bit. Lane 1's Q_N pin has no Via1 landing clear
+# of the Metal2 of its neighbour _07073_, which shorts to it however that
+# net is routed, so lane 1 takes a MUX2 that selects its A1 input, left on
+# its tie net, while the mute bit is set.
 set lane_gate(0) spare_20_nor2_2
-set lane_gate(1) spare_23_nor2_3
+set lane_gate(1) spare_23_mux2_1
 set lane_gate(2) spare_10_nor2_2
 set lane_gate(3) spare_25_nor2_3
 
@@ -170,13 +174,21 @@ foreach lane {0 1 2 3} {
     set channel [expr {$lane / 2}]
     set stage6 "g_lane\\\[$lane\\\].u_lane/stage6_accept\$_DFF_PN0_"
     set stage7 "g_lane\\\[$lane\\\].u_lane/stage7_accept\$_DFF_PN0_"
-    release $lane_gate($lane)
+    set accept [[[instance $stage6] findITerm Q] getNet]
     cut_pin $stage7/D
-    join_pin $stage6/Q_N             lane${lane}_stage6_inverse
-    join_pin $lane_gate($lane)/A     lane${lane}_stage6_inverse
-    join_pin $lane_gate($lane)/B     mute${channel}_lanes
-    join_pin $lane_gate($lane)/Y     lane${lane}_stage7_next
-    join_pin $stage7/D               lane${lane}_stage7_next
+    if {[string match *mux2* $lane_gate($lane)]} {
+        release $lane_gate($lane) {A1}
+        join_pin $lane_gate($lane)/A0 [$accept getName]
+        join_pin $lane_gate($lane)/S  mute${channel}_lanes
+        join_pin $lane_gate($lane)/X  lane${lane}_stage7_next
+    } else {
+        release $lane_gate($lane)
+        join_pin $stage6/Q_N          lane${lane}_stage6_inverse
+        join_pin $lane_gate($lane)/A  lane${lane}_stage6_inverse
+        join_pin $lane_gate($lane)/B  mute${channel}_lanes
+        join_pin $lane_gate($lane)/Y  lane${lane}_stage7_next
+    }
+    join_pin $stage7/D lane${lane}_stage7_next
 }
 
 # ==========================================================================

@@ -112,7 +112,7 @@ max    = 0
 # The nets whose pins the change cuts or joins (specification, section 13.2)
 [[goal]]
 figure = "nets_rerouted"
-max    = 42
+max    = 41
 
 # ==========================================================================
 # Faults of the project's own checks
