@@ -16,7 +16,9 @@ change, by a reviewer who had only the requirements and the changed
 specification, added V1 onward, and the review of the ECO's plan added E1
 to E5. A review of release 1.2's change, by a reviewer who had only the
 requirements and the changed specification, added L1 onward, and the review
-of release 1.2's plan added P1 to P5. That review also found that a 5%
+of release 1.2's plan added P1 to P5. The review of release 1.3's plan added
+M1 to M5, and a review of release 1.3's change, by a reviewer who had only
+the requirements and the changed specification, added N1 onward. That review also found that a 5%
 derate on each side gives about 100 ps of unshared variation per nanosecond
 of insertion, not 50 ps. Each finding
 below gives the failing case, its severity, the fix in the specification,
@@ -272,6 +274,21 @@ and the bench run or flow run that covers it. Bench runs are named by their
      - The bench holds twelve runs at most, and release 1.1's design description already lists twelve, so a separate mute run fails ``bench``.
      - The mute cases join the ``directed`` run.
      - sign-off ``bench`` and ``gatesim`` of release 1.3
+   * - N1
+     - minor
+     - Section 13.3 gives ``clk`` 7,127 sinks in release 1.3, two more than in release 1.2. Release 1.0 had 7,125 sinks for 7,117 flops, and release 1.1 added the two SAT flags for 7,127 (V7). Release 1.2 kept that logic with 7,119 ``clk`` flops (L8) and left the clock pins of its spare flops tied, so it also had 7,127 sinks. With the two mute registers release 1.3 has 7,129, and a clock report held to the stated figure is off by two.
+     - Section 13.3 gives 7,129 sinks for release 1.3, two more than the 7,127 of releases 1.1 and 1.2.
+     - the project's clock report on the 1.3 database (sinks of ``clk``)
+   * - N2
+     - minor
+     - The plan lets the route release named neighbouring nets where a pin cannot be reached (M2), but section 13.2 sets the nets routed again at 42, which are exactly the nets whose pins change. Pin reach was measured against Metal2 only, so a landing that is clear on Metal2 but closed in by held wires along its track and on Metal3 above can still need a neighbour released. One released net makes 43 and fails the goal, although the route is legal and the plan allows it.
+     - Section 13.2 keeps the goal at the plan's figure and states that a neighbouring net that the route must release raises it only with its name and reason in the ECO's run record.
+     - sign-off ``frozen`` and ``goals`` on the 1.3 database, the ECO record's list of nets routed again
+   * - N3
+     - minor
+     - Section 12.6 states that the equivalence reference has no spare cells and that the spare cells of the final netlist have no load and no counterpart (L7). In release 1.3 thirteen spare cells carry logic, and two of them (``spare_13_sdfrbp_0`` and ``spare_13_sdfrbp_1``) are the registers that the reference synthesizes from the RTL patch under names of its own. A check that pairs registers by name then finds the two mute registers of the reference unmatched and two loaded spare flops without a counterpart, so it cannot prove ELEM read data bits 7 and 23 or the D inputs of the four stage-7 accept registers. Section 13 neither amends section 12.6 nor gives the pairing.
+     - Section 13.1 names the two mute registers of the reference (``u_config_regs.mute[0]`` and ``[1]``) and the spare flops that implement them, which keep their spare names. The equivalence check matches renamed registers by their function, not by name. Section 12.6 now says that only unused spare cells are without load and counterpart.
+     - sign-off ``equiv`` of release 1.3, with both mute registers reported as paired
 
 2 Open points
 =============

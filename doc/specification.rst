@@ -808,8 +808,8 @@ configuration keeps ports, pins, pin order and outline from release 1.1's
 final database, whose own sign-off held them to release 1.0's, and leaves
 placement free. Its goals are the two power figures of section 12.1. The
 equivalence check proves the final netlist against the synthesized patched
-copy. That netlist has no spare cells, and the spare cells of the final
-netlist have no load and no counterpart in it.
+copy. That netlist has no spare cells, and the unused spare cells of the
+final netlist have no load and no counterpart in it.
 
 12.7 Chains and views
 ---------------------
@@ -844,6 +844,11 @@ that misses. From the stage-6 register to the stage-7 register the path
 has only the gate and its wires. A gate between the accept register and the
 multiplier would have put the whole mute net in series with the 12 x 8
 multiplier.
+
+The synthesized reference names the two registers ``u_config_regs.mute[0]``
+and ``u_config_regs.mute[1]``. In the layout they are the spare flops
+``spare_13_sdfrbp_0`` and ``spare_13_sdfrbp_1``, which keep their spare
+names, and the equivalence check matches them by their function.
 
 Release 1.3 is made as a metal-only ECO on release 1.2's final database.
 No cell is added, removed, moved or resized, the fill and tie cells stay,
@@ -919,7 +924,8 @@ register joins one of them, so each leaf drives eight flops, the Liberty
 fanout limit, and the register loads only on an ELEM write, without a hold
 multiplexer. The clock report's rule for a spare cluster becomes the sinks of
 its nearest leaf plus the cluster's unused spare flops, at most eight. In
-release 1.3, ``clk`` has 7,127 sinks, two more than in release 1.2.
+release 1.3, ``clk`` has 7,129 sinks, two more than the 7,127 of releases
+1.1 and 1.2.
 
 The two registers join the chain whose link runs from weight entry 23 bit 1
 to bit 3, 17 and 19 um from the cluster: bit 1 drives MUTE0's scan input,
