@@ -288,3 +288,114 @@ Weaknesses of release 1.2:
 - A spare cluster's leaf is often behind a clock gate (design review L1).
 - The chain checks and the clock report were not run on a database with a
   spare cell's input left untied, apart from the hand checks above.
+
+7 Release 1.3
+=============
+
+Release 1.3 adds MUTE0 and MUTE1 to ELEM (interface document, section 5.5).
+Its RTL, model, case and testbench changes form ``eco/mute.patch``, which
+``make mute-src`` applies on top of release 1.1's patch to a copy of the
+release 1.0 sources in ``build/mute/src``, made again only when a patch or
+a copied source changes. The copy is judged by
+``signoff/rxbf_slice_mute.toml`` (``make mute-bench``, ``make
+mute-function``), and CI runs its bench beside release 1.1's.
+
+7.1 Model and cases
+-------------------
+
+The model keeps each row's products per channel until the row's partial-sum
+cycle, and a row of stream cycle r takes the MUTE bits of the last ELEM write
+served at or before cycle r + 6. A write of a restricted register served in
+the cycle after a pass's last row is still refused, so the earliest ELEM
+write after a pass is served in cycle t + 2 and mutes the rows of cycles
+t - 4 to t. With both bits at 0 the model gives release 1.2's results, and
+every earlier case regenerates byte for byte.
+
+The new case ``mute`` plays a 32-row pass with channel 0 muted from its
+setup and reads ELEM back at the end. Its file ``mute.txt`` holds the same
+run played again as further passes with no mute, MUTE0, MUTE1 and both,
+and the generator fails unless every column of every row gives four
+different sums under the four settings.
+
+7.2 Bench checks
+----------------
+
+The release 1.2 runs are kept. ELEM reads in ``ahb`` and the reset runs now
+compare bits 7 and 23. The mute checks run at the end of ``+test=directed``,
+so the bench still holds twelve runs, and are given in the following table.
+
+.. table:: Mute checks in +test=directed
+
+   ========================= ==============================================================
+   check                     stimulus
+   ========================= ==============================================================
+   each channel muted        the ``mute`` case with MUTE0, then further passes with MUTE1,
+                             both, none and MUTE0, each compared row by row with the model
+   write after the pass      24 passes whose rows are shifted by 0 to 23 cycles against a
+                             fixed train of ELEM writes that set both bits
+   mute cleared              a further pass with no mute gives the unmuted rows
+   flags under mute          a window miss with both channels muted still sets WINDOW,
+                             and the rows pass unchanged
+   read-back and reset       eight ELEM patterns in all 32 bits, reserved bits ignored,
+                             ELEM reads 0 after a compute reset
+   ========================= ==============================================================
+
+The compute cycle in which a write is served cannot be seen at the ports,
+so in the sweep each pass must show refused writes followed by accepted
+ones, and rows that match the model unmuted up to a cut-off row and muted
+from it on. The cut-off must never lie ahead of stream cycle t - 4, must
+move monotonically with the offset, and must reach t - 4 at some offset
+(offset 8 reaches row 27 of 32 in the passing run). Each new check was seen
+to fail on a copy of the RTL with one fault planted, as the following table
+shows.
+
+.. table:: Planted faults and the checks that caught them
+
+   ======================================== ==============================================
+   fault                                    caught by
+   ======================================== ==============================================
+   mute ignored                             the ``mute`` case's rows
+   mute applied one cycle late              the sweep (first muted row 28, not 27)
+   read-back missing                        the case's ELEM read, ``ahb``, reset runs
+   MUTE0 and MUTE1 swapped                  the ``mute`` case's rows
+   MUTE not cleared by the compute reset    the read after reset, ``reset_compute``,
+                                            ``reset_both``
+   a refused ELEM write still loads MUTE    the sweep (row 19 muted, ahead of t - 4)
+   ======================================== ==============================================
+
+7.3 Results
+-----------
+
+The following figures were given by ``make mute-function`` (``signoff run
+signoff/rxbf_slice_mute.toml --only lock,design,bench,mutants,coverage -j
+3``) on the copy made from commit ``dc65090``.
+
+.. table:: Function results of release 1.3
+
+   ======================= ================== ==================
+   item                    release 1.2        release 1.3
+   ======================= ================== ==================
+   bench runs passed       12 of 12           12 of 12
+   mutants, all modules    28 of 30           28 of 30
+   mutants, control logic  18 of 20           18 of 20
+   lines covered           762 of 762         764 of 764
+   branches covered        284 of 285         284 of 285
+   ======================= ================== ==================
+
+The survivors are the four of section 2. The draw holds no mutant of the
+mute logic, so the planted faults above are the only evidence that the mute
+checks catch one. The branch not reached is the ``test_mode`` arm of the
+reset synchronizer. The synthesized reference (``make mute-synth``) holds
+``u_config_regs.mute[0]`` and ``[1]``.
+
+Weaknesses of release 1.3's checks:
+
+- The sweep mutes both channels at once, so a timing fault of one channel
+  shows as a row that matches neither expectation, without naming the
+  channel.
+- Flags under mute are checked for WINDOW with both channels muted only.
+- The sweep's offsets assume the handshake of the bench's fixed clock
+  phases (16 cycles between writes). A slower handshake would make the
+  sweep fail, not pass.
+- An ELEM write just after a STOP, and one that changes e_0 or e_1 while
+  rows are in flight, are not tested.

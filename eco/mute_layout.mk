@@ -20,7 +20,7 @@ ORFS_MUTE = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(MUTE_THREADS) \
 	FLOW_VARIANT=mute
 
-.PHONY: mute-eco mute-views mute-write-views mute-update-views mute-masks
+.PHONY: mute-eco mute-views mute-write-views mute-update-views mute-masks mute-picture
 
 mute-eco: lp-finish
 	$(MAKE) --no-print-directory mute-src
@@ -77,3 +77,20 @@ mute-update-views:
 	mkdir -p views_mute
 	cp $(MUTE_VIEW_DIR)/rxbf_slice.lef $(VIEW_MODELS:%=$(MUTE_VIEW_DIR)/rxbf_slice_%.lib) \
 	    $(MUTE_VIEW_DIR)/chain_pins.rst $(MUTE_VIEW_DIR)/spare_cells.rst views_mute/
+
+# --------------------------------------------------------------------------
+# Spare cells in use and the changed nets' wires
+# --------------------------------------------------------------------------
+
+mute-picture:
+	mkdir -p build/picture
+	PICTURE_MODE=spares PICTURE_ODB=$(MUTE_FINAL_ODB) PICTURE_DUMP=build/picture/mute_spares.txt \
+		openroad -exit -no_init -threads 1 scripts/layout_picture.tcl
+	PICTURE_ODB=$(MUTE_FINAL_ODB) PICTURE_NETS=$(MUTE_RESULTS)/mute_nets.txt PICTURE_WIRES=build/picture/mute_wires.txt \
+		openroad -python -exit -no_init scripts/net_wires.py
+	$(PYTHON_EXE) scripts/layout_picture.py build/picture/mute_spares.txt runs/mute_eco.png build/picture/mute_wires.txt
+
+# Layers that differ between the GDS of releases 1.2 and 1.3, a record for
+# the die's mask order
+mute-masks:
+	$(PYTHON_EXE) scripts/gds_layers.py $(LP_FINAL_GDS) $(MUTE_FINAL_GDS) | tee build/mute_masks.txt

@@ -8,6 +8,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 dump_file, image_file = sys.argv[1], sys.argv[2]
+wire_file = sys.argv[3] if len(sys.argv) > 3 else None
 
 # Unit colours
 unit_colors = {
@@ -27,6 +28,8 @@ unit_colors = {
     "clock_buf_16":   0x000000,
     "clock_gate":     0x2ca02c,
     "spare":          0xd62728,
+    "spare_used":     0x000000,
+    "wire":           0x1f77b4,
 }
 other_colors = {
     "other":    0xc8c8c8,
@@ -68,6 +71,13 @@ for line in open(dump_file):
         top.shapes(layer(name)).insert(box)
     else:
         top.shapes(layer(kind)).insert(box)
+
+# Routed wires of chosen nets, widened to show at the picture's scale
+if wire_file:
+    for line in open(wire_file):
+        x1, y1, x2, y2 = (int(value) for value in line.split()[1:])
+        top.shapes(layer("wire")).insert(db.Box(min(x1, x2) - 1500, min(y1, y2) - 1500,
+                                                max(x1, x2) + 1500, max(y1, y2) + 1500))
 
 # Drawing
 view = lay.LayoutView()

@@ -32,6 +32,17 @@ foreach inst [$block getInsts] {
         } elseif {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
             set unit [string map {sg13g2_ clock_} $master]
         }
+    } elseif {[info exists ::env(PICTURE_MODE)] && $::env(PICTURE_MODE) eq "spares"} {
+        # Spare cells, those in use apart, over grey logic
+        set unit other
+        if {[string match "spare_*" [$inst getName]] && ![string match "sg13g2_tie*" $master]} {
+            set unit spare
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    set unit spare_used
+                }
+            }
+        }
     } else {
         regsub {[./].*} [$inst getName] "" unit
         regsub -all {\\} $unit "" unit
