@@ -68,6 +68,9 @@ for line in open(dump_file):
             top.shapes(layer("die")).insert(edge)
     elif kind == "cell":
         name = unit if unit in unit_colors or unit == "macro" else "other"
+        if name == "spare_used":
+            # A few cells in a large core, drawn larger to be seen
+            box = box.enlarged(6000, 6000)
         top.shapes(layer(name)).insert(box)
     else:
         top.shapes(layer(kind)).insert(box)
