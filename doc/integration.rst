@@ -431,3 +431,50 @@ Each spare cluster is centred on a clock leaf that drives at most six sinks,
 so that a later change made in the metal layers alone can clock a spare flop
 from it. The spare cells' inputs are tied low and their outputs are open.
 The die's DRC, LVS and antenna runs see them as ordinary cells.
+
+12 Release 1.3
+==============
+
+Release 1.3 adds the channel mute, MUTE0 and MUTE1 in ELEM bits 7 and 23
+(interface document, section 5.5), as a metal-only change on release 1.2's
+final database. No cell is added, removed, moved or resized, so every layer
+below Metal1 and the grid on TopMetal1 are those of release 1.2, and the
+pins, their order and the outline are unchanged. The changes for the die
+are given in the following table.
+
+.. table:: Changes from release 1.2 to 1.3
+
+   ============================ ============================================================
+   item                         change
+   ============================ ============================================================
+   ELEM bits 7 and 23           MUTE0 and MUTE1, RW, reset 0 by the compute reset, read as
+                                zero in releases 1.0 to 1.2
+   scan chain 1                 2,374 flops in release 1.2, 2,376 in release 1.3, so the
+                                die's shift count and patterns change
+   scan chains 0, 2 and 3       unchanged (2,373, 2,372 and 92 flops)
+   masks                        Metal1 to Metal5 and Via1 to Via4 change; every other
+                                layer of the GDS equals release 1.2's
+   spare cells                  13 of the 39 clusters' cells are in use, listed in
+                                ``views_mute/spare_cells.rst``
+   views                        ``views_mute/``: LEF and chain pin order equal to release
+                                1.2's, new timing models and spare table (``make
+                                mute-views``); the GDS, netlists and SPEF are built in
+                                ``build/views_mute``
+   ports, pins, outline, grid   unchanged
+   ============================ ============================================================
+
+To take a channel out of the image, the die writes ELEM with the channel's
+MUTE bit set and its element column unchanged, between images. A write of
+ELEM is refused during a pass, and one served in the first cycles after a
+pass still mutes the last rows of that pass (interface document, section
+5.5), so the die writes it after the last partial-sum row of the image has
+left the chain. Writing the bit to 0 restores the channel from the next
+rows on. A muted channel keeps filtering and recording, so its STATUS flags
+still report its samples.
+
+The two mute registers join chain 1 between two registers of weight
+entry 23, so no chain end moves and ``scan_out[1]`` is still driven by the
+same register. The die must take the 1.3 views for timing and LVS, order
+the changed masks (Metal1 to Metal5 and Via1 to Via4), and regenerate its
+scan patterns. The spare cells still free are those of the spare table that
+are not listed as in use, among them 76 spare flops.

@@ -934,3 +934,26 @@ cell. That chain grows by two and no chain end moves. On the placed
 database with estimated wires, the hop out of MUTE1 held by 0.10 ns at the
 fast corner without the delay cell and by 0.38 ns with it, and the hop in by
 0.14 ns. The die must regenerate its scan patterns.
+
+13.4 Route and sign-off
+-----------------------
+
+The changed nets are routed with every other release 1.2 wire held, by the
+method of release 1.1's ECO (``eco/mute_route.tcl``): a copy of each held
+wire is kept aside and put back after the route, guides stand only on the
+changed nets, and each round adds the held nets that the router names in a
+violation with a changed net, at most three rounds. No fallback adds,
+moves or sizes a cell. A long net that breaks the antenna rule stops the
+stage, since no diode can be added, and is repaired by the route of that
+net to a higher layer near its gate.
+
+``signoff/rxbf_slice_mute.toml`` (``rxbf_slice-mute``) judges release 1.3
+under the same locked limits, with the design pointed at the mute copy and
+the equivalence reference at its synthesis. Its ``[frozen]`` table starts
+from release 1.2's final database and keeps the base layers, ports, pins,
+pin order and outline. Its goals are release 1.2's power figures (47.0 mW,
+of which 15.0 mW clock power), no cell added, removed, moved or resized, and
+at most 41 nets routed again. A by-layer comparison of the release 1.2 and
+1.3 GDS (``make mute-masks``) lists the changed masks for the die. It is a
+record, and a layer outside Metal1 to Metal5 and Via1 to Via4 that differs
+is a defect to fix.
