@@ -8,13 +8,27 @@ row of eight delayed and apodized pixels per cycle onto a 28-bit partial-sum
 chain that runs west to east through the sixteen slices of a die. It is
 configured over an AHB-Lite slave on a 50 MHz fabric clock.
 
-<img src="runs/lp_clock.png" width="480" alt="Release 1.2: clock cells by size and spare clusters">
+<img src="runs/mute_eco.png" width="480" alt="Release 1.3: spare cells in use and the mute wires">
 
-The picture shows release 1.2 (run 18): the four SRAMs in two rows facing the
-logic band, the notch at the northeast corner, the clock tree's `buf_4`
-(light blue) and `buf_8` (dark blue) cells, the clock gates (green) and the
-39 spare clusters (red) over the logic (grey). `runs/placed.png` and
-`runs/routed.png` show the placed units and the routed slice of release 1.0.
+The picture shows release 1.3 (run 19): the four SRAMs in two rows facing
+the logic band, the notch at the northeast corner, the 39 spare clusters of
+release 1.2 (red), the 13 spare cells that release 1.3 puts in use (black)
+and the wires of its changed nets (blue) over the logic (grey).
+`runs/lp_clock.png` shows release 1.2's clock cells, and `runs/placed.png`
+and `runs/routed.png` the placed units and the routed slice of release 1.0.
+
+Release 1.3 adds a mute bit per channel (ELEM bits 7 and 23) as a
+metal-only ECO on release 1.2's final database, from release 1.2's spare
+cells: no cell is added, removed, moved or resized, and only Metal1 to
+Metal5 and Via1 to Via4 change. **Release 1.3 is not signed off yet.** Its
+development run, run 19, gave `SIGNOFF FAIL` for `rxbf_slice-mute` with 32
+checks passed and only `record` failed, because `runs/signoff.csv` gets its
+row from the closing run (`signoff/pending`). Every goal was met (40.917 mW,
+clock 8.912 mW, 0 cells added, removed, moved or resized, 41 nets routed
+again against the plan's 41), and the project's checks passed on the 1.3
+database. Its close takes a whole `make signoff RECORD=--record` from a
+fresh clone and the release run of the four configurations, which have not
+been made.
 
 Release 1.2 implements release 1.1's function again with a clock tree built
 for power and with spare cells, on the same floorplan and pins, and is
@@ -35,35 +49,38 @@ release 1.0's final database, and is **signed off** at commit `3da5f4e`
 ## Targets and results
 
 The following table gives each target of the specification against the
-measurement of release 1.2 in run 18, its closing run (records in
-`runs/`). Release 1.1's figures of run 13 are in
-its own section below.
+measurement of release 1.3 in run 19, its development run, which is not the
+closing run (records in `runs/`). Release 1.2's figures of run 18, its
+closing run, are equal to within 3 uW and 2 ps (run 19 record, section 6),
+and those of releases 1.1 and 1.2 are in their own sections below.
 
-| target | specification | measured in run 18 (release 1.2) | source |
+| target | specification | measured in run 19 (release 1.3) | source |
 |---|---|---|---|
-| compute clock `clk` | 100 MHz at 1.08 V, 125 C | +0.480 ns setup slack at the slow corner, extracted (capacitance x1.12), 5% derate | sign-off `slack` |
+| compute clock `clk` | 100 MHz at 1.08 V, 125 C | +0.479 ns setup slack at the slow corner, extracted (capacitance x1.12), 5% derate | sign-off `slack` |
 | fabric clock `hclk` | 50 MHz | met within the setup figure above | sign-off `slack` |
-| hold, both corners | no violation | +0.105 ns (fast corner, capacitance x0.88) | sign-off `slack` |
-| scan shift and capture at 25 MHz | no violation | +22.52 ns setup, +0.105 ns hold, `scan_en` free | sign-off `slack`, mode `shift` |
+| hold, both corners | no violation | +0.106 ns (fast corner, capacitance x0.88) | sign-off `slack` |
+| scan shift and capture at 25 MHz | no violation | +22.52 ns setup, +0.106 ns hold, `scan_en` free | sign-off `slack`, mode `shift` |
 | image of 128 x 512 pixels | at most 8,400 cycles | 8,383 cycles | bench `test=workload` (`bench_image_cycles`) |
 | partial sum in to out | at most 4 cycles | 3 cycles, every row | bench assertion, all runs |
 | filter loops | one cycle, no exception | +1.091 / +0.989 ns at the slow corner, no exception reaches them | `make loop-check` |
 | outline | 1.6:1, notch 1/4 x 1/3 at NE, at most 3,920,000 um2 | 2,503.68 x 1,564.92 um (3,918,059 um2), unchanged from release 1.1 | sign-off `goals`, `frozen` |
 | starting utilization | 52% | 51.8% of the fixed L core; 55.4% placed and routed | `scripts/check_floorplan.tcl`, sign-off `placement` |
-| size | about 32,000 cells | 37,242 cells (Yosys trial, W = 12); 59,864 synthesized for release 1.1's function | runs 01 and 18 |
+| size | about 32,000 cells | 37,242 cells (Yosys trial, W = 12); 59,999 synthesized for release 1.3's function (59,864 for release 1.1's) | runs 01, 18 and 19 |
 | static IR drop | 1.5% per rail for the slice | 0.083%, feeds at assumed TopMetal2 crossings | sign-off `ir` |
-| power on the workload (release 1.2) | at most 47.0 mW | 40.91 mW | sign-off `power`, `goals` |
-| clock power (release 1.2) | at most 15.0 mW | 8.91 mW | sign-off `power`, `goals` |
-| clock-pin slew | at most 150 ps (typical) | 107 ps, 0 of 7,211 pins over | sign-off `clocks` |
-| port registers' clock arrival | within 0.5 ns of the mean (macros present) | 0.161 ns at the slow corner, 0 of 612 port registers over | sign-off `clocks` |
-| clock tree | none given | `clk` insertion 2.610 to 3.340 ns slow (0.731 spread), 1,875 `buf_4`, 416 `buf_8`, leaves at most 8 sinks | `scripts/clock_report.tcl`, run 18 record |
-| spare cells | clusters within about 200 um, leaf at most 6 sinks | 39 clusters of 29 cells, each nearest leaf 1 to 6 sinks | `views_lp/spare_cells.rst`, clock report |
+| power on the workload (releases 1.2 and 1.3) | at most 47.0 mW | 40.92 mW | sign-off `power`, `goals` |
+| clock power (releases 1.2 and 1.3) | at most 15.0 mW | 8.91 mW | sign-off `power`, `goals` |
+| clock-pin slew | at most 150 ps (typical) | 107 ps, 0 of 7,213 pins over | sign-off `clocks` |
+| port registers' clock arrival | within 0.5 ns of the mean (macros present) | 0.163 ns at the slow corner, 0 of 612 port registers over | sign-off `clocks` |
+| clock tree | none given | `clk` insertion 2.610 to 3.341 ns slow (0.731 spread), 7,129 sinks, 1,875 `buf_4`, 416 `buf_8`, leaves at most 8 sinks | `scripts/clock_report.tcl`, run 18 and 19 records |
+| spare cells | clusters within about 200 um, leaf at most 6 sinks | 39 clusters of 29 cells, 13 cells in use in release 1.3, each nearest leaf with its unused spare flops at most 8 sinks | `views_mute/spare_cells.rst`, clock report |
 | DRC and LVS | clean | 0 DRC violations (density left to the die); LVS clean (SRAMs as the kit's black boxes) | sign-off `drc`, `lvs` |
+| metal-only change (release 1.3) | no cell added, removed, moved or resized; only Metal1 to Metal5 and Via1 to Via4 | 0, 0, 0, 0 cells; 41 nets routed again (plan 41); 9 layers changed, all within Metal1 to Metal5 and Via1 to Via4 | sign-off `frozen`, `goals`; `make mute-masks` |
 
 The impulse and full-scale step responses of both filter channels (bench
 runs `filter0` and `filter1`) are bit exact with the reference model on the
 RTL and, through sign-off's `gatesim`, on the synthesized and the final
-netlists of every release (release 1.2: run 18).
+netlists of every release (release 1.2: run 18; release 1.3: run 19, with
+the mute checks of the `directed` run).
 
 ## Status
 
@@ -97,7 +114,13 @@ Open and listed, none of them a sign-off item:
   figure equals sign-off's (+0.480 ns in run 18).
 
 Nothing is pending for release 1.2, and its release run passed (run 18,
-section 4).
+section 4). Release 1.3 is not signed off: `signoff/pending` holds its
+`record` item until the closing run, and neither the closing run nor the
+release run of the four configurations has been made.
+Weaknesses listed for release 1.3: the draw of mutants holds no mutant of
+the mute logic, so planted faults alone show that the mute checks catch one
+(`doc/verification.rst`, section 7); lane 1's gate is a MUX2 where the other
+lanes have a NOR2, since its stage-6 Q_N pin could not be reached (run 19).
 Weaknesses listed for release 1.2: sinks of gated
 nets that have no other leaf of their domain within 150 um stay on their
 leaf unless their slow-corner clock slew passes 0.2 ns; power recovery is off (run 14); the spare clusters along the
@@ -174,6 +197,36 @@ databases. The release run of the three configurations in that tree, at
 `rxbf_slice` (32 passed), `rxbf_slice-sat` (32 passed) and
 `rxbf_slice-lp` (33 passed), nothing pending.
 
+## Release 1.3
+
+Release 1.3 adds MUTE0 and MUTE1 (ELEM bits 7 and 23): while a bit is set,
+every apodization product of that channel is zero, so a probe element that
+has died or turned noisy adds nothing to the image (interface, section 5.5;
+specification, section 13). The 1.0 sources stay as released. The RTL,
+model, case and bench changes are a second patch (`eco/mute.patch`) on top
+of release 1.1's, applied to a copy in `build/mute/src` and synthesized with
+the 1.0 settings as the equivalence reference. The ECO (`make mute-eco`)
+joins 13 spare cells of release 1.2 by metal alone (`eco/mute_connect.tcl`):
+the two mute registers of cluster 13 on the two leaves of the ELEM
+register's gated clock, one gate per lane on the D input of its stage-7
+accept register, two `buf_4` repeaters, the read-back into ELEM and the
+scan hop's delay cell. It routes the 41 changed nets with every other
+release 1.2 wire held (`eco/mute_route.tcl`). Its views are in
+`views_mute/`, and `signoff/rxbf_slice_mute.toml` judges it under the same
+locked limits, with a `[frozen]` table that keeps release 1.2's base
+layers, pins and outline, and goals of 0 cells added, removed, moved or
+resized and at most 41 nets routed again.
+
+Run 19 (a tree holding run 18's release 1.2 build, sources of `d3ede06`)
+routed the change in one round with no violation and no antenna fault, and
+its sign-off passed 32 checks: setup +0.479 ns, hold +0.106 ns, shift setup
++22.52 ns, 40.917 mW (clock 8.912 mW), 0.083% drop, DRC and LVS clean,
+`frozen` base layers, 41 nets routed again, equivalence with the mute
+copy's synthesis, and the mute, impulse and step runs bit exact on the final
+netlist. Only `record` failed, for want of a recorded row. The loops stay at
++1.091 and +0.989 ns, chain 1 grows from 2,374 to 2,376 flops, and the GDS
+differs from release 1.2's only in Metal1 to Metal5 and Via1 to Via4.
+
 ## Tools
 
 The project needs the installed tools of the build machine: the `signoff`
@@ -190,8 +243,9 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the reference model's unit tests, the tests of the project's wire
 reader on good and bad DEFs, the bench, the mutants and coverage through
-`signoff run --only lock,design,bench,mutants,coverage`, the bench of
-release 1.1's patched copy, release 1.2's flow through
+`signoff run --only lock,design,bench,mutants,coverage`, the benches of
+release 1.1's and release 1.3's patched copies (and the 1.3 model's unit
+tests), release 1.2's flow through
 global placement, `signoff run --early` on its placed database, and the
 floorplan check. Other targets:
 
@@ -204,7 +258,7 @@ floorplan check. Other targets:
 | `make route` | flow through detailed routing (`make grt` stops after global routing) |
 | `make eco` | ECO stage on the routed database (`flow/eco.tcl`, flow variant `eco`) |
 | `make finish` | the ECO stage, then the final database and GDS |
-| `make signoff` | `make flows`, then the whole `signoff run` of the three configurations (`rxbf_slice`, `rxbf_slice-sat`, `rxbf_slice-lp`) side by side and the project's checks on each final database (`RECORD=--record` writes `runs/signoff.csv`); 3 h 3 min from a clean clone in run 18 |
+| `make signoff` | `make flows`, then the whole `signoff run` of the four configurations (`rxbf_slice`, `rxbf_slice-sat`, `rxbf_slice-lp`, `rxbf_slice-mute`) side by side at three jobs each and the project's checks on each final database (`RECORD=--record` writes `runs/signoff.csv`); 3 h 3 min for three configurations from a clean clone in run 18 |
 | `make checks` | the project's checks on the final database: floorplan, filter loops, scan shift, four-state reset, clock report, and the read-back of the hand-off views |
 | `make loop-check` | worst slack of each filter loop in both modes, with every exception of the mode listed |
 | `make views` | hand-off views into `build/views`: GDS, LEF with the L outline, Liberty per mode and corner, SPEF per corner, netlists, SDC, chain pin order (`make write-views` from the final database alone) |
@@ -220,6 +274,11 @@ floorplan check. Other targets:
 | `make lp-early`, `make lp-floorplan-check` | `signoff run --early` and the floorplan check on release 1.2's placed database (CI) |
 | `make lp-views`, `make lp-update-views` | release 1.2 hand-off views into `build/views_lp`, and the LEF, Liberty views, chain pin order and spare cluster table into `views_lp/` |
 | `make lp-picture` | clock cells by size and spare clusters of release 1.2 into `runs/lp_clock.png` |
-| `make flows` | the flows of releases 1.0 (with the 1.1 ECO) and 1.2 side by side, release 1.0 at the eight threads it was released at (a flow repeats bit for bit only at a fixed count) and release 1.2 at seven, with their views |
+| `make flows` | the flows of releases 1.0 (with the 1.1 ECO) and 1.2 (with the 1.3 ECO) side by side, release 1.0 at the eight threads it was released at (a flow repeats bit for bit only at a fixed count) and releases 1.2 and 1.3 at seven, with their views |
+| `make mute-src mute-synth` | release 1.3: `eco/mute.patch` on top of `eco/sat.patch` in a copy in `build/mute/src`, made again only when a patch or a source changes, synthesized with the 1.0 settings |
+| `make mute-bench`, `make mute-function` | bench runs, and bench runs with mutants and coverage, of that copy (`signoff/rxbf_slice_mute.toml`) |
+| `make mute-eco` | release 1.3 metal-only ECO on release 1.2's final database, in `build/mute/flow` (flow variant `mute`): spare cells joined (`eco/mute_connect.tcl`), the changed nets routed with every other wire held (`eco/mute_route.tcl`), final report and GDS |
+| `make mute-views`, `make mute-update-views` | release 1.3 hand-off views into `build/views_mute`, and the LEF, Liberty views, chain pin order and spare table with the cells in use into `views_mute/` |
+| `make mute-masks`, `make mute-picture` | the GDS layers that differ from release 1.2, and the picture of the spare cells in use and the changed wires (`runs/mute_eco.png`) |
 
 Build products go to `build/`, which is not part of the repository.
