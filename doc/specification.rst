@@ -906,7 +906,7 @@ that inverse drives A2 again, so an ELEM read returns the mute bit.
 The change cuts the following pins from their nets: the D input of each
 lane's stage-7 accept register (from ``stage6_accept``), A2 of ``_6807_``
 and ``_7270_``, the scan input of weight entry 23 bit 3, and every input of
-the used spares from its tie net. It joins the mute registers' D inputs to
+the used spares from its tie net, except the A1 input of lane 1's MUX2. It joins the mute registers' D inputs to
 write data bit 7 (``net5818``) and ``req_wdata[23]``, their clocks to the
 two leaves of the ELEM register's gated clock, their resets to ``net8025``
 and their scan enables to ``net9652``. With the 16 nets that the change

@@ -388,6 +388,14 @@ checks catch one. The branch not reached is the ``test_mode`` arm of the
 reset synchronizer. The synthesized reference (``make mute-synth``) holds
 ``u_config_regs.mute[0]`` and ``[1]``.
 
+The clock report's rule for a spare cluster became, in release 1.3, the
+sinks of its nearest leaf plus the cluster's unused spare flops, at most
+eight. The fault ``spare_clocked_unused`` (``scripts/fault_spare_clocked.tcl``)
+joins the clock pin of an unused spare flop of cluster 4 to that cluster's
+leaf and leaves its output open, and the report must then fail::
+
+   CLOCKS FAIL: spare cluster spare_4 lies nearest to leaf clkbuf_3_0_0_u_pass_control\/g_pending\[3\].pending_clock with 7 sinks and 2 unused spare flops, above 8
+
 Weaknesses of release 1.3's checks:
 
 - The sweep mutes both channels at once, so a timing fault of one channel

@@ -157,7 +157,10 @@ The sign-off run gave::
    ERROR record       0 of 1 items passed, 0 s
    SIGNOFF FAIL rxbf_slice-mute (not signed off): 32 passed; failed: record; not applicable: levels
 
-``record`` fails because ``runs/signoff.csv`` has no ``rxbf_slice-mute``
+The fault ``spare_clocked_unused``, which holds the clock report's new
+cluster rule, was added after this run, and ``signoff run
+signoff/rxbf_slice_mute.toml --only faults`` in the same tree then passed
+3 of 3 items. ``record`` fails because ``runs/signoff.csv`` has no ``rxbf_slice-mute``
 row yet. That row comes from the closing run, so the item stands in
 ``signoff/pending``. Every other check passed, among them ``lvs``,
 ``antenna``, ``electrical``, ``clocks``, ``rtl``, ``mutants`` and

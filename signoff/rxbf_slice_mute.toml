@@ -134,6 +134,15 @@ command = "bash scripts/scan_shift.sh build/mute/flow/results/ihp-sg13g2/rxbf_sl
 says    = "drives logic from Q"
 needs   = ["build/mute/flow/results/ihp-sg13g2/rxbf_slice/mute/6_final.odb", "build/mute/flow/results/ihp-sg13g2/rxbf_slice/mute/6_final.v"]
 
+# An unused spare flop joined to its cluster's leaf leaves that leaf unable
+# to take the cluster's other spare flops, which the clock report must fail
+[[fault]]
+name    = "spare_clocked_unused"
+build   = "env FAULT_ODB=build/mute/flow/results/ihp-sg13g2/rxbf_slice/mute/6_final.odb openroad -exit -no_init -threads 1 scripts/fault_spare_clocked.tcl"
+command = "env CLOCK_CORNER=slow CLOCK_ODB=build/mute/flow/results/ihp-sg13g2/rxbf_slice/mute/6_final.odb CLOCK_SPEF=build/mute/flow/results/ihp-sg13g2/rxbf_slice/mute/6_final_slow.spef openroad -exit -no_init -threads 1 scripts/clock_report.tcl"
+says    = "unused spare flops, above 8"
+needs   = ["build/mute/flow/results/ihp-sg13g2/rxbf_slice/mute/6_final.odb", "build/mute/flow/results/ihp-sg13g2/rxbf_slice/mute/6_final_slow.spef"]
+
 # ==========================================================================
 # Hand-off views of release 1.3
 # ==========================================================================
