@@ -871,23 +871,23 @@ are rerouted anyway, since they lose the pins that the change takes.
 
 .. table:: Spare cells used in release 1.3
 
-   ========================== ========================= ===============================
-   function                   cell                      place (um)
-   ========================== ========================= ===============================
-   MUTE0 register             ``spare_13_sdfrbp_0``     1352, 514
-   MUTE1 register             ``spare_13_sdfrbp_1``     1361, 510
-   scan hop delay             ``spare_13_dlygate4sd3_0`` 1352, 533
-   MUTE0 repeater             ``spare_23_buf_0``        1375, 809
-   MUTE1 repeater             ``spare_14_buf_0``        1632, 525
-   lane 0 gate (NOR2)         ``spare_20_nor2_2``       622, 752
-   lane 1 gate (MUX2)         ``spare_23_mux2_1``       1390, 790
-   lane 2 gate (NOR2)         ``spare_10_nor2_2``       621, 525
-   lane 3 gate (NOR2)         ``spare_25_nor2_3``       1888, 726
-   read-back, bit 7           ``spare_13_inv_3``,        1378, 529 and 1351, 525
+   ========================== ============================ ==========================
+   function                   cell                         place (um)
+   ========================== ============================ ==========================
+   MUTE0 register             ``spare_13_sdfrbp_0``        1352, 514
+   MUTE1 register             ``spare_13_sdfrbp_1``        1361, 510
+   scan hop delay             ``spare_13_dlygate4sd3_0``   1352, 533
+   MUTE0 repeater             ``spare_23_buf_0``           1375, 809
+   MUTE1 repeater             ``spare_14_buf_0``           1632, 525
+   lane 0 gate (NOR2)         ``spare_20_nor2_2``          622, 752
+   lane 1 gate (MUX2)         ``spare_23_mux2_1``          1390, 790
+   lane 2 gate (NOR2)         ``spare_10_nor2_2``          621, 525
+   lane 3 gate (NOR2)         ``spare_25_nor2_3``          1888, 726
+   read-back, bit 7           ``spare_13_inv_3``,          1378, 529 and 1351, 525
                               ``spare_13_a21oi_0``
-   read-back, bit 23          ``spare_13_inv_0``,        1350, 529 and 1361, 522
+   read-back, bit 23          ``spare_13_inv_0``,          1350, 529 and 1361, 522
                               ``spare_13_a21oi_1``
-   ========================== ========================= ===============================
+   ========================== ============================ ==========================
 
 Each lane's gate is a NOR2 of the mute bit and the stage-6 accept register's
 Q_N output, which release 1.2 leaves open, so one gate serves a lane. Lane
@@ -906,8 +906,9 @@ that inverse drives A2 again, so an ELEM read returns the mute bit.
 The change cuts the following pins from their nets: the D input of each
 lane's stage-7 accept register (from ``stage6_accept``), A2 of ``_6807_``
 and ``_7270_``, the scan input of weight entry 23 bit 3, and every input of
-the used spares from its tie net, except the A1 input of lane 1's MUX2. It joins the mute registers' D inputs to
-write data bit 7 (``net5818``) and ``req_wdata[23]``, their clocks to the
+the used spares from its tie net, except the A1 input of lane 1's MUX2. It
+joins the mute registers' D inputs to write data bit 7 (``net5818``) and
+``req_wdata[23]``, their clocks to the
 two leaves of the ELEM register's gated clock, their resets to ``net8025``
 and their scan enables to ``net9652``. With the 16 nets that the change
 creates, 41 nets change their pins, and one tie net loses all its loads and
