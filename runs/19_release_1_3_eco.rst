@@ -160,7 +160,9 @@ The sign-off run gave::
 The fault ``spare_clocked_unused``, which holds the clock report's new
 cluster rule, was added after this run, and ``signoff run
 signoff/rxbf_slice_mute.toml --only faults`` in the same tree then passed
-3 of 3 items. ``record`` fails because ``runs/signoff.csv`` has no ``rxbf_slice-mute``
+3 of 3 items. The draw of mutants (28 of 30 caught, 18 of 20 in the
+control logic, the four survivors of release 1.2) holds no mutant of the
+mute logic. ``record`` fails because ``runs/signoff.csv`` has no ``rxbf_slice-mute``
 row yet. That row comes from the closing run, so the item stands in
 ``signoff/pending``. Every other check passed, among them ``lvs``,
 ``antenna``, ``electrical``, ``clocks``, ``rtl``, ``mutants`` and
