@@ -87,18 +87,22 @@ ci-layout:
 # Every check runs, and the target fails at the end if any of them failed.
 # RECORD=--record writes the run's figures to runs/signoff.csv. The flows
 # of release 1.0 and release 1.2 run side by side, release 1.1's ECO
-# follows release 1.0 and release 1.3's follows release 1.2, and the four
-# sign-off runs then share the machine while the project's own checks run
-# on each final database. A flow repeats bit for bit only at a fixed thread
-# count: release 1.0 was built and released at eight threads (runs 10 and
-# 13), so it keeps eight, and release 1.2 and the release 1.3 ECO run at
-# seven, the count their committed views were written at, fifteen threads
-# in all on fifteen cores.
+# follows release 1.0 and release 1.3's follows release 1.2. A flow
+# repeats bit for bit only at a fixed thread count: release 1.0 was built
+# and released at eight threads (runs 10 and 13), so it keeps eight, and
+# release 1.2 and the release 1.3 ECO run at seven, the count their
+# committed views were written at, fifteen threads in all on fifteen cores.
+# The four sign-off runs then go in two waves of two, releases 1.2 and 1.3
+# first, while the project's own checks run on each final database. A
+# sign-off run holds about 6 GB itself and each of its parallel jobs up to
+# 3.3 GB in KLayout; four side by side at three jobs each ran the 48 GB
+# machine out of memory (run 20); two at four jobs each hold about 38 GB.
 RECORD            ?=
 RELEASE10_THREADS ?= 8
 LP_FLOW_THREADS   ?= 7
-SIGNOFF_JOBS      ?= 3
+SIGNOFF_JOBS      ?= 4
 RELEASES          := 10 sat lp mute
+SIGNOFF_WAVES     := lp,mute 10,sat
 
 flows:
 	mkdir -p build
@@ -124,18 +128,21 @@ signoff: flows
 	      $(MAKE) --no-print-directory checks $$args > build/checks/checks_$$release.log 2>&1; \
 	      echo $$? > build/checks/checks_$$release.status; \
 	  done; } & checks=$$!; \
-	pids=""; \
-	for release in $(RELEASES); do \
-	    case $$release in \
-	        10)   config=$(CONFIG);      out=$(DESIGN) ;; \
-	        sat)  config=$(SAT_CONFIG);  out=$(DESIGN)_sat ;; \
-	        lp)   config=$(LP_CONFIG);   out=$(DESIGN)_lp ;; \
-	        mute) config=$(MUTE_CONFIG); out=$(DESIGN)_mute ;; \
-	    esac; \
-	    signoff run $$config -j $(SIGNOFF_JOBS) $(RECORD) --out build/signoff/$$out \
-	        > build/checks/signoff_$$release.log 2>&1 & pids="$$pids $$!"; \
+	for wave in $(SIGNOFF_WAVES); do \
+	    pids=""; \
+	    for release in $$(echo $$wave | tr , ' '); do \
+	        case $$release in \
+	            10)   config=$(CONFIG);      out=$(DESIGN) ;; \
+	            sat)  config=$(SAT_CONFIG);  out=$(DESIGN)_sat ;; \
+	            lp)   config=$(LP_CONFIG);   out=$(DESIGN)_lp ;; \
+	            mute) config=$(MUTE_CONFIG); out=$(DESIGN)_mute ;; \
+	        esac; \
+	        echo "signoff: $$release from $$(date +%H:%M:%S)"; \
+	        signoff run $$config -j $(SIGNOFF_JOBS) $(RECORD) --out build/signoff/$$out \
+	            > build/checks/signoff_$$release.log 2>&1 & pids="$$pids $$!"; \
+	    done; \
+	    for pid in $$pids; do wait $$pid || status=1; done; \
 	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
 	wait $$checks; \
 	for release in $(RELEASES); do \
 	    echo "== sign-off, $$release"; cat build/checks/signoff_$$release.log; \

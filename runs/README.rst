@@ -34,9 +34,13 @@ excluded. A dash marks a figure that the run did not reach.
    17  1.2, far-sink buffer depth    GDS, flow report     +0.480 \-     +0.105  0        \-    \-                      \-        \-
    18  1.2 closing run, clean clone  GDS, sign-off        +0.480 0.00   +0.105  0        0     55.4% routed            +1.091    +0.989
    19  1.3 mute, metal-only ECO      GDS, sign-off        +0.479 0.00   +0.106  0        0     55.4% routed            +1.091    +0.989
+   20  1.3 closing, out of memory   GDS, sign-off        +0.479 0.00   +0.106  0        0     55.4% routed            +1.091    +0.989
    === ============================= ==================== ====== ====== ======= ======== ===== ======================= ========= =========
 
-Run 19 is release 1.3's metal-only ECO on run 18's release 1.2 database and
+Run 20 is release 1.3's first closing run from a clean clone: three
+configurations passed, among them ``rxbf_slice-mute`` (its figures in the
+table), and the ``rxbf_slice-lp`` run was ended for want of memory, so the
+target failed and nothing was recorded (see its record). Run 19 is release 1.3's metal-only ECO on run 18's release 1.2 database and
 its development sign-off, which failed only ``record`` (no
 ``rxbf_slice-mute`` row before the closing run), with every goal met and
 41 nets routed again; it is not the closing run. Run 18 is release 1.2's closing run, a whole ``make signoff RECORD=--record``

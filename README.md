@@ -26,9 +26,14 @@ checks passed and only `record` failed, because `runs/signoff.csv` gets its
 row from the closing run (`signoff/pending`). Every goal was met (40.917 mW,
 clock 8.912 mW, 0 cells added, removed, moved or resized, 41 nets routed
 again against the plan's 41), and the project's checks passed on the 1.3
-database. Its close takes a whole `make signoff RECORD=--record` from a
-fresh clone and the release run of the four configurations, which have not
-been made.
+database. Its first closing run, run 20 (a clean clone of `edd6e7e`),
+passed `rxbf_slice-mute` again with the same figures, and `rxbf_slice` and
+`rxbf_slice-sat`, but the `rxbf_slice-lp` run was ended by the kernel for
+want of memory with four sign-off runs side by side, so the target failed
+and nothing was recorded (`runs/20_release_1_3_closing_attempt.rst`).
+`make signoff` now runs the four in two waves of two. The close still takes
+a whole `make signoff RECORD=--record` from a fresh clone and the release
+run of the four configurations.
 
 Release 1.2 implements release 1.1's function again with a clock tree built
 for power and with spare cells, on the same floorplan and pins, and is
@@ -114,9 +119,12 @@ Open and listed, none of them a sign-off item:
   figure equals sign-off's (+0.480 ns in run 18).
 
 Nothing is pending for release 1.2, and its release run passed (run 18,
-section 4). Release 1.3 is not signed off: `signoff/pending` holds its
-`record` item until the closing run, and neither the closing run nor the
-release run of the four configurations has been made.
+section 4). Release 1.3 is not signed off: its first closing run (run 20)
+failed when the `rxbf_slice-lp` sign-off run was ended for want of memory,
+so `runs/signoff.csv` has no `rxbf_slice-mute` row yet and the release run
+of the four configurations has not been made. `signoff/pending` is empty
+(removed), so a sign-off run of `rxbf_slice-mute` outside the closing run
+fails `record`.
 Weaknesses listed for release 1.3: the draw of mutants holds no mutant of
 the mute logic, so planted faults alone show that the mute checks catch one
 (`doc/verification.rst`, section 7); lane 1's gate is a MUX2 where the other
@@ -258,7 +266,7 @@ floorplan check. Other targets:
 | `make route` | flow through detailed routing (`make grt` stops after global routing) |
 | `make eco` | ECO stage on the routed database (`flow/eco.tcl`, flow variant `eco`) |
 | `make finish` | the ECO stage, then the final database and GDS |
-| `make signoff` | `make flows`, then the whole `signoff run` of the four configurations (`rxbf_slice`, `rxbf_slice-sat`, `rxbf_slice-lp`, `rxbf_slice-mute`) side by side at three jobs each and the project's checks on each final database (`RECORD=--record` writes `runs/signoff.csv`); 3 h 3 min for three configurations from a clean clone in run 18 |
+| `make signoff` | `make flows`, then the whole `signoff run` of the four configurations (`rxbf_slice`, `rxbf_slice-sat`, `rxbf_slice-lp`, `rxbf_slice-mute`) in two waves of two at four jobs each (releases 1.2 and 1.3 first) and the project's checks on each final database (`RECORD=--record` writes `runs/signoff.csv`); 3 h 3 min for three configurations from a clean clone in run 18; in run 20 the flows took 2 h 25 min and four runs side by side ran out of memory |
 | `make checks` | the project's checks on the final database: floorplan, filter loops, scan shift, four-state reset, clock report, and the read-back of the hand-off views |
 | `make loop-check` | worst slack of each filter loop in both modes, with every exception of the mode listed |
 | `make views` | hand-off views into `build/views`: GDS, LEF with the L outline, Liberty per mode and corner, SPEF per corner, netlists, SDC, chain pin order (`make write-views` from the final database alone) |
