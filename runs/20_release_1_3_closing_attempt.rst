@@ -87,10 +87,30 @@ The XOR of section 2 listed the same nine changed layers as run 19
 releases 1.2 and 1.3 first, at four jobs each (``SIGNOFF_WAVES``,
 ``SIGNOFF_JOBS``), and logs each run's start. By the figures above, two
 runs with four jobs each hold at most about 38 GB (2 x (5.8 + 4 x 3.3)),
-beside the project's checks, which run one OpenROAD at a time. Nothing else runs in the closing tree during
-the target.
+beside the project's checks, which run one OpenROAD at a time. The
+closing run is to be the only job on the machine.
 
-5 Not done
+5 Release 1.2 again in this tree
+================================
+
+To see whether this clone's release 1.2 database passes, its configuration
+ran alone in the same tree after the target, without ``--record``, from
+17:28 to 18:03 (35 min at eight jobs)::
+
+   signoff run signoff/rxbf_slice_lp.toml -j 8 --out build/signoff/rxbf_slice_lp_again
+
+   PASS  drc          3 of 3 items passed, 1997 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 118 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rxbf_slice-lp: 33 passed; not applicable: levels
+
+``record`` compared the run's figures with run 18's committed row and
+found them equal. This run is not part of a closing run and closes
+nothing; it shows that the failure of section 2 was the memory, not the
+database.
+
+6 Not done
 ==========
 
 Release 1.3 is not signed off. Its close takes a whole ``make signoff
