@@ -110,7 +110,26 @@ found them equal. This run is not part of a closing run and closes
 nothing; it shows that the failure of section 2 was the memory, not the
 database.
 
-6 Not done
+6 Trial of the first wave
+=========================
+
+The first wave of the changed target was tried in the same tree: the
+``rxbf_slice-lp`` and ``rxbf_slice-mute`` configurations side by side at
+four jobs each, with the project's checks on the 1.3 database beside them,
+from 18:10 to 19:04 (54 min), with the used memory sampled every 10 s::
+
+   SIGNOFF PASS rxbf_slice-lp: 33 passed; not applicable: levels
+   SIGNOFF PASS rxbf_slice-mute: 33 passed; not applicable: levels
+   checks exit 0
+   used memory at most 29.8 GB (18:42:22)
+
+``record`` passed for ``rxbf_slice-mute`` only because the target of
+section 2 had written its rows into the clone's ``runs/signoff.csv``,
+which was never committed; the trial closes nothing. The closing run,
+with flows of 2 h 25 min and two waves of about 54 min, should take about
+3 h 55 min.
+
+7 Not done
 ==========
 
 Release 1.3 is not signed off. Its close takes a whole ``make signoff
