@@ -35,9 +35,13 @@ excluded. A dash marks a figure that the run did not reach.
    18  1.2 closing run, clean clone  GDS, sign-off        +0.480 0.00   +0.105  0        0     55.4% routed            +1.091    +0.989
    19  1.3 mute, metal-only ECO      GDS, sign-off        +0.479 0.00   +0.106  0        0     55.4% routed            +1.091    +0.989
    20  1.3 closing, out of memory   GDS, sign-off        +0.479 0.00   +0.106  0        0     55.4% routed            +1.091    +0.989
+   21  1.3 closing run, clean clone GDS, sign-off        +0.479 0.00   +0.106  0        0     55.4% routed            +1.091    +0.989
    === ============================= ==================== ====== ====== ======= ======== ===== ======================= ========= =========
 
-Run 20 is release 1.3's first closing run from a clean clone: three
+Run 21 is release 1.3's closing run, a whole ``make signoff
+RECORD=--record`` in a clean clone of ``2a68326`` with the sign-off runs in
+two waves of two: all four configurations passed, and its record is
+committed as ``50beac7`` (see its record). Run 20 is release 1.3's first closing run from a clean clone: three
 configurations passed, among them ``rxbf_slice-mute`` (its figures in the
 table), and the ``rxbf_slice-lp`` run was ended for want of memory, so the
 target failed and nothing was recorded (see its record). Run 19 is release 1.3's metal-only ECO on run 18's release 1.2 database and

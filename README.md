@@ -20,20 +20,20 @@ and `runs/routed.png` the placed units and the routed slice of release 1.0.
 Release 1.3 adds a mute bit per channel (ELEM bits 7 and 23) as a
 metal-only ECO on release 1.2's final database, from release 1.2's spare
 cells: no cell is added, removed, moved or resized, and only Metal1 to
-Metal5 and Via1 to Via4 change. **Release 1.3 is not signed off yet.** Its
-development run, run 19, gave `SIGNOFF FAIL` for `rxbf_slice-mute` with 32
-checks passed and only `record` failed, because `runs/signoff.csv` gets its
-row from the closing run (`signoff/pending`). Every goal was met (40.917 mW,
-clock 8.912 mW, 0 cells added, removed, moved or resized, 41 nets routed
-again against the plan's 41), and the project's checks passed on the 1.3
-database. Its first closing run, run 20 (a clean clone of `edd6e7e`),
-passed `rxbf_slice-mute` again with the same figures, and `rxbf_slice` and
-`rxbf_slice-sat`, but the `rxbf_slice-lp` run was ended by the kernel for
-want of memory with four sign-off runs side by side, so the target failed
-and nothing was recorded (`runs/20_release_1_3_closing_attempt.rst`).
-`make signoff` now runs the four in two waves of two. The close still takes
-a whole `make signoff RECORD=--record` from a fresh clone and the release
-run of the four configurations.
+Metal5 and Via1 to Via4 change. Its closing run, run 21 (one `make signoff
+RECORD=--record` in a clean clone of `2a68326`, record committed as
+`50beac7`), gave `SIGNOFF PASS` for `rxbf_slice-mute` with 32 checks passed
+and every goal met: 40.917 mW on the workload (goal 47.0), clock 8.912 mW
+(goal 15.0), 0 cells added, removed, moved or resized, 41 nets routed again
+against the plan's 41, base layers, pins and outline of release 1.2
+unchanged. The same run passed `rxbf_slice`, `rxbf_slice-sat` and
+`rxbf_slice-lp` again with their recorded figures, and the project's checks
+passed on all four databases (`runs/21_release_1_3_closing.rst`). **The
+release run of the four configurations in that tree has not been made yet,
+so release 1.3 is not released.** Run 19 was its development run, and run
+20, its first closing run, failed when the kernel ended one of four sign-off
+runs side by side for want of memory; `make signoff` now runs them in two
+waves of two.
 
 Release 1.2 implements release 1.1's function again with a clock tree built
 for power and with spare cells, on the same floorplan and pins, and is
@@ -54,12 +54,12 @@ release 1.0's final database, and is **signed off** at commit `3da5f4e`
 ## Targets and results
 
 The following table gives each target of the specification against the
-measurement of release 1.3 in run 19, its development run, which is not the
-closing run (records in `runs/`). Release 1.2's figures of run 18, its
-closing run, are equal to within 3 uW and 2 ps (run 19 record, section 6),
-and those of releases 1.1 and 1.2 are in their own sections below.
+measurement of release 1.3 in run 21, its closing run (records in
+`runs/`). Release 1.2's figures in the same run are equal to within 3 uW
+and 2 ps (run 21 record, section 4), and those of releases 1.1 and 1.2 are
+in their own sections below.
 
-| target | specification | measured in run 19 (release 1.3) | source |
+| target | specification | measured in run 21 (release 1.3) | source |
 |---|---|---|---|
 | compute clock `clk` | 100 MHz at 1.08 V, 125 C | +0.479 ns setup slack at the slow corner, extracted (capacitance x1.12), 5% derate | sign-off `slack` |
 | fabric clock `hclk` | 50 MHz | met within the setup figure above | sign-off `slack` |
@@ -70,13 +70,13 @@ and those of releases 1.1 and 1.2 are in their own sections below.
 | filter loops | one cycle, no exception | +1.091 / +0.989 ns at the slow corner, no exception reaches them | `make loop-check` |
 | outline | 1.6:1, notch 1/4 x 1/3 at NE, at most 3,920,000 um2 | 2,503.68 x 1,564.92 um (3,918,059 um2), unchanged from release 1.1 | sign-off `goals`, `frozen` |
 | starting utilization | 52% | 51.8% of the fixed L core; 55.4% placed and routed | `scripts/check_floorplan.tcl`, sign-off `placement` |
-| size | about 32,000 cells | 37,242 cells (Yosys trial, W = 12); 59,999 synthesized for release 1.3's function (59,864 for release 1.1's) | runs 01, 18 and 19 |
+| size | about 32,000 cells | 37,242 cells (Yosys trial, W = 12); 59,999 synthesized for release 1.3's function (59,864 for release 1.1's) | runs 01, 18 and 21 |
 | static IR drop | 1.5% per rail for the slice | 0.083%, feeds at assumed TopMetal2 crossings | sign-off `ir` |
 | power on the workload (releases 1.2 and 1.3) | at most 47.0 mW | 40.92 mW | sign-off `power`, `goals` |
 | clock power (releases 1.2 and 1.3) | at most 15.0 mW | 8.91 mW | sign-off `power`, `goals` |
 | clock-pin slew | at most 150 ps (typical) | 107 ps, 0 of 7,213 pins over | sign-off `clocks` |
 | port registers' clock arrival | within 0.5 ns of the mean (macros present) | 0.163 ns at the slow corner, 0 of 612 port registers over | sign-off `clocks` |
-| clock tree | none given | `clk` insertion 2.610 to 3.341 ns slow (0.731 spread), 7,129 sinks, 1,875 `buf_4`, 416 `buf_8`, leaves at most 8 sinks | `scripts/clock_report.tcl`, run 18 and 19 records |
+| clock tree | none given | `clk` insertion 2.610 to 3.341 ns slow (0.731 spread), 7,129 sinks, 1,875 `buf_4`, 416 `buf_8`, leaves at most 8 sinks | `scripts/clock_report.tcl`, run 18 and 21 records |
 | spare cells | clusters within about 200 um, leaf at most 6 sinks | 39 clusters of 29 cells, 13 cells in use in release 1.3, each nearest leaf with its unused spare flops at most 8 sinks | `views_mute/spare_cells.rst`, clock report |
 | DRC and LVS | clean | 0 DRC violations (density left to the die); LVS clean (SRAMs as the kit's black boxes) | sign-off `drc`, `lvs` |
 | metal-only change (release 1.3) | no cell added, removed, moved or resized; only Metal1 to Metal5 and Via1 to Via4 | 0, 0, 0, 0 cells; 41 nets routed again (plan 41); 9 layers changed, all within Metal1 to Metal5 and Via1 to Via4 | sign-off `frozen`, `goals`; `make mute-masks` |
@@ -84,7 +84,7 @@ and those of releases 1.1 and 1.2 are in their own sections below.
 The impulse and full-scale step responses of both filter channels (bench
 runs `filter0` and `filter1`) are bit exact with the reference model on the
 RTL and, through sign-off's `gatesim`, on the synthesized and the final
-netlists of every release (release 1.2: run 18; release 1.3: run 19, with
+netlists of every release (release 1.2: runs 18 and 21; release 1.3: runs 19 and 21, with
 the mute checks of the `directed` run).
 
 ## Status
@@ -119,12 +119,10 @@ Open and listed, none of them a sign-off item:
   figure equals sign-off's (+0.480 ns in run 18).
 
 Nothing is pending for release 1.2, and its release run passed (run 18,
-section 4). Release 1.3 is not signed off: its first closing run (run 20)
-failed when the `rxbf_slice-lp` sign-off run was ended for want of memory,
-so `runs/signoff.csv` has no `rxbf_slice-mute` row yet and the release run
-of the four configurations has not been made. `signoff/pending` is empty
-(removed), so a sign-off run of `rxbf_slice-mute` outside the closing run
-fails `record`.
+section 4). Release 1.3 passed its closing run (run 21, record `50beac7`),
+and nothing is pending for it (`signoff/pending` was removed); its
+release run of the four configurations in run 21's tree has not been made
+yet, so it is not released.
 Weaknesses listed for release 1.3: the draw of mutants holds no mutant of
 the mute logic, so planted faults alone show that the mute checks catch one
 (`doc/verification.rst`, section 7); lane 1's gate is a MUX2 where the other
@@ -235,6 +233,20 @@ netlist. Only `record` failed, for want of a recorded row. The loops stay at
 +1.091 and +0.989 ns, chain 1 grows from 2,374 to 2,376 flops, and the GDS
 differs from release 1.2's only in Metal1 to Metal5 and Via1 to Via4.
 
+Run 21, the closing run (one `make signoff RECORD=--record` in a clean
+clone of `2a68326`, 3 h 22 min, record `50beac7`), rebuilt releases 1.0 to
+1.3 with every view equal to the committed one, repeated the ECO's route (41
+nets, one round, no violation), and gave `SIGNOFF PASS` for
+`rxbf_slice-mute` with 32 checks passed and every goal met, with the same
+figures as run 19: setup +0.479 ns, hold +0.106 ns, shift setup +22.515 ns,
+40.917 mW (clock 8.912 mW), 0.082% drop on VDD, port registers within
+0.163 ns of the mean arrival, 0 cells added, removed, moved or resized, 41
+nets routed again. Releases 1.0, 1.1 and 1.2 passed again with their
+recorded figures, and the project's checks passed on all four databases.
+The by-layer XOR of that run's 1.2 and 1.3 GDS gave the same nine layers.
+The release run of the four configurations in that tree has not been made
+yet.
+
 ## Tools
 
 The project needs the installed tools of the build machine: the `signoff`
@@ -266,7 +278,7 @@ floorplan check. Other targets:
 | `make route` | flow through detailed routing (`make grt` stops after global routing) |
 | `make eco` | ECO stage on the routed database (`flow/eco.tcl`, flow variant `eco`) |
 | `make finish` | the ECO stage, then the final database and GDS |
-| `make signoff` | `make flows`, then the whole `signoff run` of the four configurations (`rxbf_slice`, `rxbf_slice-sat`, `rxbf_slice-lp`, `rxbf_slice-mute`) in two waves of two at four jobs each (releases 1.2 and 1.3 first) and the project's checks on each final database (`RECORD=--record` writes `runs/signoff.csv`); 3 h 3 min for three configurations from a clean clone in run 18; in run 20 the flows took 2 h 25 min and four runs side by side ran out of memory |
+| `make signoff` | `make flows`, then the whole `signoff run` of the four configurations (`rxbf_slice`, `rxbf_slice-sat`, `rxbf_slice-lp`, `rxbf_slice-mute`) in two waves of two at four jobs each (releases 1.2 and 1.3 first) and the project's checks on each final database (`RECORD=--record` writes `runs/signoff.csv`); 3 h 22 min for the four from a clean clone in run 21 (flows 1 h 36 min, waves of 55 and 51 min, at most 29,873 MiB in use); in run 20 four runs side by side at three jobs ran out of memory |
 | `make checks` | the project's checks on the final database: floorplan, filter loops, scan shift, four-state reset, clock report, and the read-back of the hand-off views |
 | `make loop-check` | worst slack of each filter loop in both modes, with every exception of the mode listed |
 | `make views` | hand-off views into `build/views`: GDS, LEF with the L outline, Liberty per mode and corner, SPEF per corner, netlists, SDC, chain pin order (`make write-views` from the final database alone) |
