@@ -34,8 +34,8 @@ excluded. A dash marks a figure that the run did not reach.
    17  1.2, far-sink buffer depth    GDS, flow report     +0.480 \-     +0.105  0        \-    \-                      \-        \-
    18  1.2 closing run, clean clone  GDS, sign-off        +0.480 0.00   +0.105  0        0     55.4% routed            +1.091    +0.989
    19  1.3 mute, metal-only ECO      GDS, sign-off        +0.479 0.00   +0.106  0        0     55.4% routed            +1.091    +0.989
-   20  1.3 closing, out of memory   GDS, sign-off        +0.479 0.00   +0.106  0        0     55.4% routed            +1.091    +0.989
-   21  1.3 closing run, clean clone GDS, sign-off        +0.479 0.00   +0.106  0        0     55.4% routed            +1.091    +0.989
+   20  1.3 closing, out of memory    GDS, sign-off        +0.479 0.00   +0.106  0        0     55.4% routed            +1.091    +0.989
+   21  1.3 closing run, clean clone  GDS, sign-off        +0.479 0.00   +0.106  0        0     55.4% routed            +1.091    +0.989
    === ============================= ==================== ====== ====== ======= ======== ===== ======================= ========= =========
 
 Run 21 is release 1.3's closing run, a whole ``make signoff
