@@ -13,7 +13,9 @@ sign-off stage to two waves and the run 20 record) ran one uninterrupted
 other job on the machine. The target exited 0. The record it wrote to
 ``runs/signoff.csv`` is committed as ``50beac7``; only the fourteen
 ``rxbf_slice-mute`` rows were added, and the rows of releases 1.0, 1.1 and
-1.2 came out unchanged. The record run's verdicts were::
+1.2 came out unchanged. The release run of the four configurations followed
+in the same tree (section 5) and passed on all four. The record run's
+verdicts were::
 
    SIGNOFF PASS rxbf_slice-lp: 32 passed; not applicable: levels, record
    SIGNOFF PASS rxbf_slice-mute: 32 passed; not applicable: levels, record
@@ -156,10 +158,40 @@ the three ``nor2`` of clusters 20, 10 and 25. The nets cut and joined are
 those of the ECO's plan (41), none of them a neighbour net released for
 the route.
 
-5 Not done
-==========
+5 Release run
+=============
 
-The release run of the four configurations in this tree (``signoff run
---release``, at ``50beac7``, which adds only the record's rows) is not part
-of this record. Until it passes on all four, release 1.3 has passed its
-closing run but is not released.
+In the same tree, moved on to ``50beac7`` (the record's rows, equal to the
+tree's own) with its ``build/`` of the record run, no flow input changed
+and nothing rebuilt, the four configurations ran in the same two waves at
+four jobs each, each as ``signoff run signoff/NAME.toml --release -j 4
+--out build/signoff_release/NAME``: releases 1.2 and 1.3 from 22:37 to
+23:20 (43 min), then releases 1.0 and 1.1 from 23:20 to 00:02
+(42 min). Each exited 0 and nothing is pending. The ``record`` check
+compared each run's figures with the committed ``runs/signoff.csv`` (16 of
+16 items each), and ``rebuilt`` found every committed view equal to the
+one in ``build/``::
+
+   SIGNOFF PASS rxbf_slice-lp: 33 passed; not applicable: levels
+   SIGNOFF PASS rxbf_slice-mute: 33 passed; not applicable: levels
+   SIGNOFF PASS rxbf_slice: 32 passed; not applicable: frozen, levels
+   SIGNOFF PASS rxbf_slice-sat: 32 passed; not applicable: levels, faults
+
+Release 1.3 is signed off and released at commit ``2a68326``, the clone's
+commit, whose flow inputs are those of ``edd6e7e``. The used memory of the
+release run was at most 21,218 MiB.
+
+6 Not checked
+=============
+
+Density was not checked (left to the die), and the SRAMs are the kit's
+black boxes in DRC and LVS. In the four release runs the kit's extra DRC
+rules were not run (sign-off's note: a release of over 10,000 cells). Sign-off's
+``equiv`` compares with ``scan_en`` and ``test_mode`` at 0 and leaves the
+four ``scan_out`` ports out (the project's scan-shift check covers the
+chains), and of its 23,173 compare points on release 1.3, 135 (pass
+control's pending pointers among them) rest on 20,000 random cycles
+rather than a proof; the other configurations give 138 to 143 such points.
+These are sign-off's own notes, given in every configuration of this run. The
+release runs did not run the project's checks again; they ran on the same
+four databases in the record run (section 3).

@@ -40,8 +40,9 @@ excluded. A dash marks a figure that the run did not reach.
 
 Run 21 is release 1.3's closing run, a whole ``make signoff
 RECORD=--record`` in a clean clone of ``2a68326`` with the sign-off runs in
-two waves of two: all four configurations passed, and its record is
-committed as ``50beac7`` (see its record). Run 20 is release 1.3's first closing run from a clean clone: three
+two waves of two: all four configurations passed, its record is
+committed as ``50beac7``, and the release run of the four in the same tree
+passed (see its record, section 5). Run 20 is release 1.3's first closing run from a clean clone: three
 configurations passed, among them ``rxbf_slice-mute`` (its figures in the
 table), and the ``rxbf_slice-lp`` run was ended for want of memory, so the
 target failed and nothing was recorded (see its record). Run 19 is release 1.3's metal-only ECO on run 18's release 1.2 database and

@@ -28,9 +28,11 @@ and every goal met: 40.917 mW on the workload (goal 47.0), clock 8.912 mW
 against the plan's 41, base layers, pins and outline of release 1.2
 unchanged. The same run passed `rxbf_slice`, `rxbf_slice-sat` and
 `rxbf_slice-lp` again with their recorded figures, and the project's checks
-passed on all four databases (`runs/21_release_1_3_closing.rst`). **The
-release run of the four configurations in that tree has not been made yet,
-so release 1.3 is not released.** Run 19 was its development run, and run
+passed on all four databases. The release run of the four configurations
+in that tree (`signoff run --release` at `50beac7`, no flow input changed)
+gave `SIGNOFF PASS` for all four with nothing pending, so release 1.3 is
+**signed off** at commit `2a68326` (`runs/21_release_1_3_closing.rst`).
+Run 19 was its development run, and run
 20, its first closing run, failed when the kernel ended one of four sign-off
 runs side by side for want of memory; `make signoff` now runs them in two
 waves of two.
@@ -120,9 +122,13 @@ Open and listed, none of them a sign-off item:
 
 Nothing is pending for release 1.2, and its release run passed (run 18,
 section 4). Release 1.3 passed its closing run (run 21, record `50beac7`),
-and nothing is pending for it (`signoff/pending` was removed); its
-release run of the four configurations in run 21's tree has not been made
-yet, so it is not released.
+nothing is pending for it (`signoff/pending` was removed), and the
+release run of the four configurations in run 21's tree passed on all four
+(run 21, section 5). Sign-off's `equiv` notes in every configuration that
+about 140 of its some 23,170 compare points (pass control's pending
+pointers among them) rest on 20,000 random cycles rather than a proof, and
+the release runs note that the kit's extra DRC rules were not run on a
+block of over 10,000 cells (run 21 record, section 6).
 Weaknesses listed for release 1.3: the draw of mutants holds no mutant of
 the mute logic, so planted faults alone show that the mute checks catch one
 (`doc/verification.rst`, section 7); lane 1's gate is a MUX2 where the other
@@ -244,8 +250,10 @@ figures as run 19: setup +0.479 ns, hold +0.106 ns, shift setup +22.515 ns,
 nets routed again. Releases 1.0, 1.1 and 1.2 passed again with their
 recorded figures, and the project's checks passed on all four databases.
 The by-layer XOR of that run's 1.2 and 1.3 GDS gave the same nine layers.
-The release run of the four configurations in that tree has not been made
-yet.
+The release run of the four configurations in that tree, at `50beac7` with
+no flow input changed, gave `SIGNOFF PASS` for `rxbf_slice` (32 passed),
+`rxbf_slice-sat` (32 passed), `rxbf_slice-lp` (33 passed) and
+`rxbf_slice-mute` (33 passed), nothing pending.
 
 ## Tools
 
