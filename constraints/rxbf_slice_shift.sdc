@@ -86,9 +86,10 @@ set_output_delay {*}$hclk_outside -max 10.0 $hclk_outputs
 # paths between them, scan_en to the flops of both clocks among them, are
 # timed as synchronous paths of one shift period.
 #
-# Hold is not timed between the two trees. No chain crosses between the
-# clocks, and a capture cycle pulses one clock at a time, because the hclk
-# tree is about 1 ns shorter than the clk tree and hclk to clk captures would
-# miss hold.
-set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# Hold is not timed between registers of the two trees. No chain crosses
+# between the clocks, and a capture cycle pulses one clock at a time, because
+# the hclk tree is about 1 ns shorter than the clk tree and hclk to clk
+# captures would miss hold. Ports are outside the exception: scan_en keeps its
+# hold check, from its clk budget, at the flops and clock gates of both clocks.
+set_false_path -hold -from [all_registers -clock clk]  -to [get_clocks hclk]
+set_false_path -hold -from [all_registers -clock hclk] -to [get_clocks clk]

@@ -365,7 +365,8 @@ controlled from its pin during test, and ``rst_n`` stays high.
 The ``shift`` mode of sign-off leaves ``scan_en`` free, so that it times shift,
 capture at 25 MHz and the ``scan_en`` tree into the flops and clock gates of
 both clocks. Paths between ``clk`` and ``hclk`` are timed as synchronous paths
-of one 40 ns period, with no hold check between the two trees. A capture
+of one 40 ns period, with no hold check between registers of the two trees;
+``scan_en`` keeps its hold check at the flops and clock gates of both. A capture
 cycle must therefore pulse one clock at a time, because a capture from
 ``hclk`` flops into ``clk`` flops misses hold by about 0.7 ns at the fast
 corner (run 08).

@@ -85,7 +85,11 @@ project. Each was seen to fail on a bad input, as the table states.
                                      layers, supply pins, chains           and die and core 200 um taller
                                                                            (``scripts/fault_outline.tcl``)
    ``scripts/loop_slack.tcl``        worst setup slack of each filter      a database without the loop
-                                     loop at the slow corner               registers
+                                     loop at the slow corner, from the     registers; a two-cycle path on
+                                     w[n-1] and the w[n-2] registers into  the loop, and one on its w[n-2]
+                                     w[n-1], with no exception on either   paths alone (sign-off faults
+                                                                           ``loop_multicycle`` and
+                                                                           ``loop_state2_multicycle``)
    ``scripts/reset_xcheck.sh``       four-state simulation, no unknown     ``--selftest``: one reset
                                      output after reset (Icarus)           removed from a copy of the RTL
    ``scripts/scan_shift.sh``         every chain traced and shifted at     ``--selftest``: two scan
@@ -129,9 +133,9 @@ of them by the worst hold path through its first buffer.
   passes.
 * No test reaches a row that arrives before group 0 is ready, because the
   specification lets group 0 be ready at once.
-* Hold between ``clk`` and ``hclk`` is not timed in the ``shift`` mode, which
-  otherwise times shift, capture and the ``scan_en`` tree with ``scan_en``
-  free. A capture that pulses both clocks at once would miss hold from
+* Hold between registers of ``clk`` and of ``hclk`` is not timed in the
+  ``shift`` mode, which otherwise times shift, capture and the ``scan_en`` tree
+  into both clocks with ``scan_en`` free. A capture that pulses both clocks at once would miss hold from
   ``hclk`` into ``clk`` flops by about 0.7 ns at the fast corner (run 08), so
   the test program must capture one clock at a time.
 * ``scripts/read_views.tcl`` times the timing models without on-chip

@@ -110,50 +110,74 @@ if {[file exists $parasitics]} {
 # Loops
 # ==========================================================================
 
-# The loop runs from the w[n-1] registers (state1) of each hpf_channel
-# through the pole recursion back to themselves
+# The loop is the recursion of each hpf_channel: the w[n-1] registers
+# (state1) and the w[n-2] registers (state2) feed the a1 and a2 Booth rows
+# of one carry-save tree, whose sum is rounded, saturated and written back
+# to state1 in the same cycle (specification, section 3.2). Both paths into
+# state1 are timed and tested for exceptions, and the channel's figure is
+# the worst of the two.
 
 set channels {}
-foreach cell [get_cells -quiet *state1*] {
-    set name [get_full_name $cell]
-    if {[regexp {^(.*hpf[^./]*)[./]state1} $name -> channel]} {
-        dict lappend channels $channel $cell
+foreach state {state1 state2} {
+    foreach cell [get_cells -quiet *${state}*] {
+        set name [get_full_name $cell]
+        if {[regexp "^(.*hpf\[^./\]*)\[./\]${state}" $name -> channel]} {
+            dict lappend channels $channel $state $cell
+        }
     }
 }
 if {[dict size $channels] != 2} {
-    puts "LOOP FAIL: found [dict size $channels] filter channels with state1 registers, not 2"
+    puts "LOOP FAIL: found [dict size $channels] filter channels with state registers, not 2"
     exit 1
 }
 
 set failed 0
+set period [get_property [get_clocks clk] period]
 foreach channel [lsort [dict keys $channels]] {
-    set cells [dict get $channels $channel]
     set label [regsub {^u_} [lindex [split $channel ./] end] ""]
-    set paths [find_timing_paths -path_delay max -group_path_count 1 \
-        -from [get_pins -of_objects $cells -filter "name == CLK"] \
-        -to   [get_pins -of_objects $cells -filter "name == D"]]
-    if {![llength $paths]} {
-        puts "LOOP FAIL: no path from $channel state1 back to itself"
-        set failed 1
-        continue
+    set cells {state1 {} state2 {}}
+    foreach {state cell} [dict get $channels $channel] {
+        dict lappend cells $state $cell
     }
-    set end   [lindex $paths 0]
-    set slack [get_property $end slack]
-    puts [format "LOOP %s mode %s slack_ns %.3f" $label $mode $slack]
+    set worst {}
+    foreach state {state1 state2} {
+        if {![llength [dict get $cells $state]]} {
+            puts "LOOP FAIL: $channel has no $state registers"
+            set failed 1
+            continue
+        }
+        set paths [find_timing_paths -path_delay max -group_path_count 1 \
+            -from [get_pins -of_objects [dict get $cells $state] -filter "name == CLK"] \
+            -to   [get_pins -of_objects [dict get $cells state1] -filter "name == D"]]
+        if {![llength $paths]} {
+            puts "LOOP FAIL: no path from $channel $state to state1"
+            set failed 1
+            continue
+        }
+        set end   [lindex $paths 0]
+        set slack [get_property $end slack]
+        puts [format "LOOP %s mode %s from %s slack_ns %.3f" $label $mode $state $slack]
 
-    # The loop must be an ordinary one-cycle setup check: no false path,
-    # maximum delay or multicycle may reach its registers
-    if {![$end is_check] || [$end is_path_delay] || [$end is_unconstrained] || [$end check_role] ne "setup"} {
-        puts "LOOP FAIL: $label loop is not an ordinary setup check in mode $mode, so an exception reaches it"
-        set failed 1
-        continue
+        # Each path of the loop must be an ordinary one-cycle setup check:
+        # no false path, maximum delay or multicycle may reach it
+        if {![$end is_check] || [$end is_path_delay] || [$end is_unconstrained] || [$end check_role] ne "setup"} {
+            puts "LOOP FAIL: $label loop from $state is not an ordinary setup check in mode $mode, so an exception reaches it"
+            set failed 1
+            continue
+        }
+        set window [expr {1e9 * ([$end data_required_time] - [$end target_clk_delay] + [$end margin])}]
+        if {$window < 0.5 * $period || $window > 1.5 * $period} {
+            puts [format "LOOP FAIL: %s loop from %s is captured %.3f ns after launch in mode %s, not within one %.1f ns period" \
+                $label $state $window $mode $period]
+            set failed 1
+            continue
+        }
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
     }
-    set period [get_property [get_clocks clk] period]
-    set window [expr {1e9 * ([$end data_required_time] - [$end target_clk_delay] + [$end margin])}]
-    if {$window < 0.5 * $period || $window > 1.5 * $period} {
-        puts [format "LOOP FAIL: %s loop is captured %.3f ns after launch in mode %s, not within one %.1f ns period" \
-            $label $window $mode $period]
-        set failed 1
+    if {$worst ne ""} {
+        puts [format "LOOP %s mode %s slack_ns %.3f" $label $mode $worst]
     }
 }
 exit $failed

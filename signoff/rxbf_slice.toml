@@ -77,6 +77,15 @@ command = "make --no-print-directory loop-check"
 says    = "not within one"
 needs   = ["build/flow/results/ihp-sg13g2/rxbf_slice/eco/6_final.odb", "build/flow/results/ihp-sg13g2/rxbf_slice/eco/6_final_slow.spef"]
 
+# The same exception on the w[n-2] paths alone leaves the w[n-1] paths
+# ordinary, and must still fail the loop check
+[[fault]]
+name    = "loop_state2_multicycle"
+patch   = "tests/faults/loop_state2_multicycle.patch"
+command = "make --no-print-directory loop-check"
+says    = "from state2 is captured"
+needs   = ["build/flow/results/ihp-sg13g2/rxbf_slice/eco/6_final.odb", "build/flow/results/ihp-sg13g2/rxbf_slice/eco/6_final_slow.spef"]
+
 # ==========================================================================
 # Clock-domain crossings
 # ==========================================================================

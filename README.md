@@ -112,7 +112,7 @@ Open and listed, none of them a sign-off item:
 - Four mutant survivors cannot be shown from the ports; `doc/verification.rst`
   gives the reason for each.
 - Weaknesses found by reasoning are listed in `doc/verification.rst`, among
-  them that hold between `clk` and `hclk` is not timed in the `shift` mode,
+  them that hold between registers of `clk` and of `hclk` is not timed in the `shift` mode,
   so a capture cycle must pulse one clock at a time.
 - The flow of releases 1.0 and 1.1 times `scan_en` at the functional
   period, which sign-off does not, so its own final report gives a second
