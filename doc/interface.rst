@@ -283,7 +283,7 @@ and ignore writes to them.
 A partial-sum row on ``psum_in`` in cycle t leaves on ``psum_out`` in cycle
 t + 3, with ``psum_out_valid`` high. Rows with ``psum_in_valid`` low give
 ``psum_out_valid`` low three cycles later, and ``psum_out_data`` then keeps the
-last valid row. A partial-sum row that no accepted stream row belongs to passes
+last valid row, and is zero from a compute reset until the first. A partial-sum row that no accepted stream row belongs to passes
 unchanged. The products of an accepted row whose partial-sum cycle has
 ``psum_in_valid`` low are dropped.
 
@@ -335,6 +335,10 @@ writing 1 and set again by their event.
                           ``sat12`` (release 1.1)
    ===== ========= ====== =====================================================
 
+A STATUS read served 16 or more cycles after an event (the row or sample on
+the pins, or the service of the START write) sees it; an earlier read may or
+may not.
+
 Release 1.0 reads bits 10 and 11 as zero. In release 1.1, SATn is set by
 every valid output sample of channel n that ``sat12`` clamps, that is, where
 ``floor((w + 2) / 4)`` lies outside -2,048 to 2,047 (``w`` of 8,190 or more,
@@ -372,15 +376,20 @@ transfer gets an ERROR response, and changes nothing, when
 * it writes a register other than CTRL, STATUS, COEF0 and COEF1 while a pass
   is active,
 * it writes GEOM with ROWS below 32, or
-* the compute domain is in reset when the transfer starts or enters reset
-  before the transfer completes.
+* the compute domain is in reset when the transfer starts, or enters reset
+  more than three ``hclk`` cycles before the transfer completes.
+
+A transfer that starts in cycle t + 2 of section 9.1 may be carried out, and
+one that a reset meets in its last three ``hclk`` cycles may complete OKAY,
+carried out before the reset.
 
 Every other transfer crosses to the compute domain over a four-phase request
 and acknowledge handshake. The slave holds ``hreadyout`` low until the
-acknowledge returns, typically 4 to 7 ``hclk`` cycles, and then gives OKAY
-with the read data on ``hrdata``. An ERROR response takes two cycles, the first
-with ``hreadyout`` low and ``hresp`` high, as AHB-Lite requires. ``hrdata`` is
-zero outside the data phase of a read.
+acknowledge returns, 4 to 11 ``hclk`` cycles (at most 7 while no synchronizer
+resolves a cycle late), and then gives OKAY with the read data on ``hrdata``.
+An ERROR response takes two cycles, the first with ``hreadyout`` low and
+``hresp`` high, as AHB-Lite requires. ``hrdata`` is zero outside the data
+phase of a read of this slave.
 
 7.2 Ordering against the compute domain
 ---------------------------------------
@@ -388,6 +397,8 @@ zero outside the data phase of a read.
 A write takes effect in the compute domain in one cycle, before the
 acknowledge is returned, so the next transfer always sees it. A read returns
 the value of the register in the compute cycle in which the request is served.
+That cycle ends 3 to 4 ``hclk`` cycles before an OKAY transfer completes (up to
+5 when the acknowledge's synchronizer resolves a cycle late).
 A write of a table entry during a pass is refused, so a pass never sees a
 table change. A COEF write during a pass takes effect at the next record start
 (section 3.3). A STATUS write of 1 and a flag event in the same cycle leave the
@@ -473,7 +484,9 @@ following table.
    ELEM write with MUTE in cycle s just   applies to stream rows from cycle s - 6 (5.5)
    after a pass's last row
    STATUS read and a SAT event            the read sees the flag from cycle t + 4 (6)
-   transfer while compute is in reset     ERROR
-   compute reset during a transfer        ERROR, the transfer is not carried out later
+   transfer while compute is in reset     ERROR; one starting in cycle t + 2 of 9.1 may
+                                          be carried out (7.1)
+   compute reset during a transfer        ERROR, not carried out later; in its last
+                                          three ``hclk`` cycles may complete OKAY (7.1)
    fabric reset during a transfer         transfer ended, a write done once or not at all
    ====================================== ==============================================

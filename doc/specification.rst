@@ -38,7 +38,7 @@ The following table lists the main figures of the slice.
    filter                         second order, zeros at DC, one-cycle pole loop
    echo buffer                    2 copies per channel, 2 banks of 1024 samples each
    pixel columns per group        8, four per SRAM copy
-   window depth ``W``             16 samples (range 12 to 24)
+   window depth ``W``             12 samples (range 12 to 24)
    apodization                    16 multipliers, 12 x 8 bits
    partial sums                   8 columns x 28 bits, 3 cycles in to out
    throughput                     one 8-pixel row per cycle

@@ -122,6 +122,15 @@ the rising-edge arrivals at every register, clock gate and SRAM clock pin.
 buffers the cells that the repair names ``hold<N>``, and classes each chain
 of them by the worst hold path through its first buffer.
 
+``tests/ahb_wait/run.sh`` judges nothing either. It simulates the RTL
+(Icarus) with pipelined and spaced AHB writes at 24 phases of ``hclk``
+against ``clk``, once as designed and once with every synchronizer a stage
+longer, and prints the range of wait states and of the time from the end of
+the service cycle to the completion of the transfer. It gave 4 to 7 wait
+states and 60.1 to 80.1 ns as designed, and 6 to 11 wait states and 79.9 to
+100.0 ns with every synchronizer a cycle late: the bounds of the interface
+document, sections 7.1 and 7.2.
+
 4 Known weaknesses
 ==================
 
