@@ -437,10 +437,11 @@ sampled high first at edge t, the compute domain leaves reset at edge t + 2:
 samples, stream rows and partial sums in cycle t + 2 are taken, and those
 before it are ignored. ``psum_out_valid`` is low during reset. A compute reset
 alone clears every compute register and table, both filters, both banks'
-complete flags and the pass. The AHB slave answers every transfer with ERROR
+complete flags and the pass. The AHB slave answers a transfer with ERROR
 while it sees the compute domain in reset, and ends a transfer that is waiting
-for the compute domain with ERROR. The minimum low time of ``rst_n`` is 8
-``clk`` cycles, long enough for the fabric domain to see it.
+for the compute domain with ERROR, within the bounds of section 7.1. The
+minimum low time of ``rst_n`` is 8 ``clk`` cycles, long enough for the fabric
+domain to see it.
 
 In ``test_mode`` the reset synchronizer is bypassed.
 
