@@ -3,7 +3,7 @@ rxbf_slice,bench_image_cycles,8383
 rxbf_slice,cell_area_um2,1.1638e+06
 rxbf_slice,core_area_um2,3.88418e+06
 rxbf_slice,die_area_um2,3.91806e+06
-rxbf_slice,excepted_endpoints,4546
+rxbf_slice,excepted_endpoints,4451
 rxbf_slice,exceptions,10
 rxbf_slice,hold_slack_ns,0.091481
 rxbf_slice,max_delays_ns,10
@@ -17,7 +17,7 @@ rxbf_slice-lp,bench_image_cycles,8383
 rxbf_slice-lp,cell_area_um2,1.09687e+06
 rxbf_slice-lp,core_area_um2,3.88418e+06
 rxbf_slice-lp,die_area_um2,3.91806e+06
-rxbf_slice-lp,excepted_endpoints,4552
+rxbf_slice-lp,excepted_endpoints,4457
 rxbf_slice-lp,exceptions,10
 rxbf_slice-lp,hold_slack_ns,0.104724
 rxbf_slice-lp,max_delays_ns,10
@@ -31,7 +31,7 @@ rxbf_slice-mute,bench_image_cycles,8383
 rxbf_slice-mute,cell_area_um2,1.09687e+06
 rxbf_slice-mute,core_area_um2,3.88418e+06
 rxbf_slice-mute,die_area_um2,3.91806e+06
-rxbf_slice-mute,excepted_endpoints,4558
+rxbf_slice-mute,excepted_endpoints,4463
 rxbf_slice-mute,exceptions,10
 rxbf_slice-mute,hold_slack_ns,0.106183
 rxbf_slice-mute,max_delays_ns,10
@@ -45,7 +45,7 @@ rxbf_slice-sat,bench_image_cycles,8383
 rxbf_slice-sat,cell_area_um2,1.16406e+06
 rxbf_slice-sat,core_area_um2,3.88418e+06
 rxbf_slice-sat,die_area_um2,3.91806e+06
-rxbf_slice-sat,excepted_endpoints,4552
+rxbf_slice-sat,excepted_endpoints,4457
 rxbf_slice-sat,exceptions,10
 rxbf_slice-sat,hold_slack_ns,0.091489
 rxbf_slice-sat,max_delays_ns,10
