@@ -283,9 +283,10 @@ and ignore writes to them.
 A partial-sum row on ``psum_in`` in cycle t leaves on ``psum_out`` in cycle
 t + 3, with ``psum_out_valid`` high. Rows with ``psum_in_valid`` low give
 ``psum_out_valid`` low three cycles later, and ``psum_out_data`` then keeps the
-last valid row, and is zero from a compute reset until the first. A partial-sum row that no accepted stream row belongs to passes
-unchanged. The products of an accepted row whose partial-sum cycle has
-``psum_in_valid`` low are dropped.
+last valid row, and is zero from a compute reset until the first. A
+partial-sum row that no accepted stream row belongs to passes unchanged. The
+products of an accepted row whose partial-sum cycle has ``psum_in_valid`` low
+are dropped.
 
 6 Register map
 ==============
