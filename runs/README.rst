@@ -36,9 +36,14 @@ excluded. A dash marks a figure that the run did not reach.
    19  1.3 mute, metal-only ECO      GDS, sign-off        +0.479 0.00   +0.106  0        0     55.4% routed            +1.091    +0.989
    20  1.3 closing, out of memory    GDS, sign-off        +0.479 0.00   +0.106  0        0     55.4% routed            +1.091    +0.989
    21  1.3 closing run, clean clone  GDS, sign-off        +0.479 0.00   +0.106  0        0     55.4% routed            +1.091    +0.989
+   22  1.3, both loop paths timed    GDS, sign-off        +0.479 0.00   +0.106  0        0     55.4% routed            +1.040    +0.887
    === ============================= ==================== ====== ====== ======= ======== ===== ======================= ========= =========
 
-Run 21 is release 1.3's closing run, a whole ``make signoff
+Run 22 is a closing run like run 21 with two checks changed and the layout
+unchanged: the loop figures are the worse of the w[n-1] and the w[n-2]
+paths into w[n-1] (the w[n-2] paths in both channels), and the ``shift``
+mode times ``scan_en``'s hold at the ``hclk`` registers (see its record).
+The loop figures of runs 03 to 21 time the w[n-1] paths alone. Run 21 is release 1.3's closing run, a whole ``make signoff
 RECORD=--record`` in a clean clone of ``2a68326`` with the sign-off runs in
 two waves of two: all four configurations passed, its record is
 committed as ``50beac7``, and the release run of the four in the same tree

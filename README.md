@@ -35,7 +35,15 @@ gave `SIGNOFF PASS` for all four with nothing pending, so release 1.3 is
 Run 19 was its development run, and run
 20, its first closing run, failed when the kernel ended one of four sign-off
 runs side by side for want of memory; `make signoff` now runs them in two
-waves of two.
+waves of two. Run 22 (one `make signoff RECORD=--record` in a clean clone
+of `ef18871`, record `5fa41a5`) ran the four configurations again with two
+checks widened and the layout unchanged: the filter-loop figure now takes
+the w[n-2] paths into w[n-1] as well (+1.040 and +0.887 ns for release 1.3,
+against +1.091 and +0.989 ns for the w[n-1] paths alone), and the `shift`
+mode times `scan_en`'s hold at the 95 `hclk` registers and clock gates
+(+1.367 ns at the fast corner). All four gave `SIGNOFF PASS`, every view
+and every other recorded figure equal to run 21's
+(`runs/22_loop_and_shift_hold.rst`).
 
 Release 1.2 implements release 1.1's function again with a clock tree built
 for power and with spare cells, on the same floorplan and pins, and is
@@ -56,20 +64,20 @@ release 1.0's final database, and is **signed off** at commit `3da5f4e`
 ## Targets and results
 
 The following table gives each target of the specification against the
-measurement of release 1.3 in run 21, its closing run (records in
+measurement of release 1.3 in run 22, its latest closing run (records in
 `runs/`). Release 1.2's figures in the same run are equal to within 3 uW
-and 2 ps (run 21 record, section 4), and those of releases 1.1 and 1.2 are
-in their own sections below.
+and 2 ps (run 21 record, section 4, and run 22 record, section 2), and
+those of releases 1.1 and 1.2 are in their own sections below.
 
-| target | specification | measured in run 21 (release 1.3) | source |
+| target | specification | measured in run 22 (release 1.3) | source |
 |---|---|---|---|
 | compute clock `clk` | 100 MHz at 1.08 V, 125 C | +0.479 ns setup slack at the slow corner, extracted (capacitance x1.12), 5% derate | sign-off `slack` |
 | fabric clock `hclk` | 50 MHz | met within the setup figure above | sign-off `slack` |
 | hold, both corners | no violation | +0.106 ns (fast corner, capacitance x0.88) | sign-off `slack` |
-| scan shift and capture at 25 MHz | no violation | +22.52 ns setup, +0.106 ns hold, `scan_en` free | sign-off `slack`, mode `shift` |
+| scan shift and capture at 25 MHz | no violation | +22.52 ns setup, +0.106 ns hold, `scan_en` free; `scan_en` hold at the 95 `hclk` registers and clock gates +1.367 ns (fast corner) | sign-off `slack`, mode `shift` |
 | image of 128 x 512 pixels | at most 8,400 cycles | 8,383 cycles | bench `test=workload` (`bench_image_cycles`) |
 | partial sum in to out | at most 4 cycles | 3 cycles, every row | bench assertion, all runs |
-| filter loops | one cycle, no exception | +1.091 / +0.989 ns at the slow corner, no exception reaches them | `make loop-check` |
+| filter loops | one cycle, no exception | +1.040 / +0.887 ns at the slow corner, the worse of the w[n-1] and w[n-2] paths into w[n-1] (w[n-2] in both), no exception reaches them | `make loop-check` |
 | outline | 1.6:1, notch 1/4 x 1/3 at NE, at most 3,920,000 um2 | 2,503.68 x 1,564.92 um (3,918,059 um2), unchanged from release 1.1 | sign-off `goals`, `frozen` |
 | starting utilization | 52% | 51.8% of the fixed L core; 55.4% placed and routed | `scripts/check_floorplan.tcl`, sign-off `placement` |
 | size | about 32,000 cells | 37,242 cells (Yosys trial, W = 12); 59,999 synthesized for release 1.3's function (59,864 for release 1.1's) | runs 01, 18 and 21 |
@@ -124,7 +132,10 @@ Nothing is pending for release 1.2, and its release run passed (run 18,
 section 4). Release 1.3 passed its closing run (run 21, record `50beac7`),
 nothing is pending for it (`signoff/pending` was removed), and the
 release run of the four configurations in run 21's tree passed on all four
-(run 21, section 5). Sign-off's `equiv` notes in every configuration that
+(run 21, section 5). Run 22, with both loop paths timed and `scan_en`'s
+hold at the `hclk` registers checked, passed all four configurations
+(record `5fa41a5`), and the release run of releases 1.2 and 1.3 in its tree
+passed with nothing pending (run 22, section 4). Sign-off's `equiv` notes in every configuration that
 about 140 of its some 23,170 compare points (pass control's pending
 pointers among them) rest on 20,000 random cycles rather than a proof, and
 the release runs note that the kit's extra DRC rules were not run on a
@@ -286,9 +297,9 @@ floorplan check. Other targets:
 | `make route` | flow through detailed routing (`make grt` stops after global routing) |
 | `make eco` | ECO stage on the routed database (`flow/eco.tcl`, flow variant `eco`) |
 | `make finish` | the ECO stage, then the final database and GDS |
-| `make signoff` | `make flows`, then the whole `signoff run` of the four configurations (`rxbf_slice`, `rxbf_slice-sat`, `rxbf_slice-lp`, `rxbf_slice-mute`) in two waves of two at four jobs each (releases 1.2 and 1.3 first) and the project's checks on each final database (`RECORD=--record` writes `runs/signoff.csv`); 3 h 22 min for the four from a clean clone in run 21 (flows 1 h 36 min, waves of 55 and 51 min, at most 29,873 MiB in use); in run 20 four runs side by side at three jobs ran out of memory |
+| `make signoff` | `make flows`, then the whole `signoff run` of the four configurations (`rxbf_slice`, `rxbf_slice-sat`, `rxbf_slice-lp`, `rxbf_slice-mute`) in two waves of two at four jobs each (releases 1.2 and 1.3 first) and the project's checks on each final database (`RECORD=--record` writes `runs/signoff.csv`); 3 h 59 min for the four from a clean clone in run 22 (flows 1 h 44 min, waves of 69 and 66 min, at most 31,581 MiB in use; 3 h 22 min in run 21); in run 20 four runs side by side at three jobs ran out of memory |
 | `make checks` | the project's checks on the final database: floorplan, filter loops, scan shift, four-state reset, clock report, and the read-back of the hand-off views |
-| `make loop-check` | worst slack of each filter loop in both modes, with every exception of the mode listed |
+| `make loop-check` | worst slack of each filter loop in both modes, from the w[n-1] and the w[n-2] registers into w[n-1], with every exception of the mode listed |
 | `make views` | hand-off views into `build/views`: GDS, LEF with the L outline, Liberty per mode and corner, SPEF per corner, netlists, SDC, chain pin order (`make write-views` from the final database alone) |
 | `make read-views` | reads the views back in OpenROAD against the specification's port budgets |
 | `make update-views` | copies the LEF, the Liberty views and the chain pin order into `views/` and `doc/` |
