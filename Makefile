@@ -73,6 +73,7 @@ ci-function: model-test script-tests sat-src mute-src
 # The project's own checks on bad inputs that must fail them
 script-tests:
 	bash tests/def_wires/run.sh
+	bash tests/antenna_strict/run.sh
 
 # The flow through global placement is release 1.2's
 ci-layout:
@@ -158,6 +159,7 @@ signoff: flows
 CHECK_RESULTS ?= $(FLOW_FINAL_RESULTS)
 CHECK_VIEWS   ?= $(VIEW_DIR)
 CHECK_CONFIG  ?= $(CONFIG)
+ANTENNA_THREADS ?= 2
 
 checks:
 	status=0; \
@@ -170,6 +172,7 @@ checks:
 	        openroad -exit -no_init -threads 1 scripts/clock_report.tcl || status=1; \
 	done; \
 	$(MAKE) --no-print-directory read-views VIEW_DIR=$(CHECK_VIEWS) CONFIG=$(CHECK_CONFIG) || status=1; \
+	bash scripts/antenna_strict.sh $(CHECK_RESULTS)/6_final.gds $(DESIGN) $(CHECK_RESULTS)/antenna_strict $(ANTENNA_THREADS) || status=1; \
 	if [ $$status -ne 0 ]; then echo "checks: at least one project check failed"; fi; \
 	exit $$status
 
