@@ -57,3 +57,15 @@ export RXBF_SRAM_ADVANCE = 0.45
 # -0.016 ns for 0.47 mW of the flow's estimate, so it is off
 export RXBF_RECOVER_POWER = 0
 export RXBF_RECOVER_MARGIN = 0.3
+
+# ==========================================================================
+# Routing
+# ==========================================================================
+
+# Release 1.0's layer capacities, and a diode beside each SRAM input and
+# each gate that an SRAM drives before the first global route
+# (lp/diodes.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(LP_ROOT)/global_route.tcl
+
+# The SRAMs' halo, which the flow clears from the routing stages' settings
+export RXBF_SRAM_HALO = $(lastword $(MACRO_PLACE_HALO))

@@ -87,7 +87,13 @@ read_sdc $::env(RXBF_SHIFT_SDC)
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 unset_case_analysis [get_ports rst_n]
 read_sdc $::env(RXBF_SDC)
+
+# A repair that put a buffer before an SRAM pin, or after an SRAM output,
+# left that pin's diode on the other net: the pin gets a new one
+source $::env(RXBF_LP_DIR)/diodes.tcl
+rxbf_sram_diodes
 detailed_placement
+rxbf_release_diodes
 check_placement
 
 # ==========================================================================
@@ -166,6 +172,9 @@ if {[dict size $touched] > 0} {
 }
 if {![design_is_routed]} {
     error "ECO: the design has unrouted nets"
+}
+if {[rxbf_sram_diodes 1] > 0} {
+    error "ECO: SRAM pins or the gates they drive are without a diode beside them"
 }
 
 filler_placement $::env(FILL_CELLS)
