@@ -21,7 +21,7 @@ ORFS_LP = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(LP_FLOW) \
 	NUM_CORES=$(LP_THREADS)
 
-.PHONY: lp-picture lp-floorplan-check lp-src lp-synth lp-place lp-cts lp-grt lp-route lp-eco lp-finish lp-early lp-views lp-write-views lp-update-views
+.PHONY: lp-picture lp-diodes-picture lp-floorplan-check lp-src lp-synth lp-place lp-cts lp-grt lp-route lp-eco lp-finish lp-early lp-views lp-write-views lp-update-views
 
 # --------------------------------------------------------------------------
 # Patched copy, behind a stamp of its content
@@ -111,6 +111,14 @@ lp-update-views:
 
 lp-floorplan-check: lp-place
 	FLOORPLAN_ODB=$(LP_PLACED_ODB) openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+
+# Diodes at the pins of SRAM g_lane[1] (lp/diodes.tcl) and the flow's own,
+# in a window along its lower edge, on the final database
+lp-diodes-picture:
+	mkdir -p build/picture
+	PICTURE_MODE=diodes PICTURE_ODB=$(LP_FINAL_ODB) PICTURE_DUMP=build/picture/lp_diodes.txt \
+		openroad -exit -no_init -threads 1 scripts/layout_picture.tcl
+	PICTURE_WINDOW="1380 1060 1700 1260" $(PYTHON_EXE) scripts/layout_picture.py build/picture/lp_diodes.txt runs/lp_diodes.png
 
 # Clock cells by size and spare clusters of the final database
 lp-picture:

@@ -2,6 +2,7 @@
 # layout_picture.py: unit map of a placed slice as PNG
 # ==========================================================================
 
+import os
 import sys
 
 import klayout.db as db
@@ -30,6 +31,8 @@ unit_colors = {
     "spare":          0xd62728,
     "spare_used":     0x000000,
     "wire":           0x1f77b4,
+    "sram_diode":     0xd62728,
+    "diode":          0x1f77b4,
 }
 other_colors = {
     "other":    0xc8c8c8,
@@ -101,5 +104,10 @@ while not iterator.at_end():
     iterator.next()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.zoom_fit()
+# PICTURE_WINDOW="x1 y1 x2 y2" in um shows that part of the slice alone
+if os.environ.get("PICTURE_WINDOW"):
+    x1, y1, x2, y2 = (float(value) for value in os.environ["PICTURE_WINDOW"].split())
+    view.zoom_box(db.DBox(x1, y1, x2, y2))
+else:
+    view.zoom_fit()
 view.save_image(image_file, 1400, 900)

@@ -43,6 +43,14 @@ foreach inst [$block getInsts] {
                 }
             }
         }
+    } elseif {[info exists ::env(PICTURE_MODE)] && $::env(PICTURE_MODE) eq "diodes"} {
+        # Diodes at the SRAM pins and the flow's own, over grey logic
+        set unit other
+        if {[string match "sram_diode_*" [$inst getName]]} {
+            set unit sram_diode
+        } elseif {$master eq "sg13g2_antennanp"} {
+            set unit diode
+        }
     } else {
         regsub {[./].*} [$inst getName] "" unit
         regsub -all {\\} $unit "" unit
