@@ -357,8 +357,13 @@ provides them, and the die's LVS must treat them the same way.
 9.3 Antennas at the slice's edge
 --------------------------------
 
-The slice's own antenna check is clean, but it cannot see the die's wire on
-a net that leaves the slice. Each signal pin of the LEF therefore carries
+The slice's own antenna checks pass (the flow's, and the strict deck on
+the final GDS of the verification notes, section 8), but they cannot see
+the die's wire on a net that leaves the slice. In releases 1.2 and 1.3 the
+net of ``hwdata[22]``, from its pin to its hold cell, already stands at a
+ratio of 200.8 on the strict deck within the slice (run 23), so any of the
+die's wire that joins it below the layer of its driver's join takes it
+further over 200. Each signal pin of the LEF therefore carries
 the gate area (``ANTENNAGATEAREA``) and the diffusion area
 (``ANTENNADIFFAREA``) of the cells on its net inside the slice, summed from
 the cells' own LEF. Every input drives a delay cell or buffer, 56 input

@@ -822,6 +822,44 @@ netlists, the SPEF and the timing models change. The LEF keeps the outline,
 the pins and their order of release 1.1, so a die planned with the 1.1
 abstract takes the 1.2 slice in place.
 
+12.8 Antenna diodes at the SRAMs
+--------------------------------
+
+The SRAM's abstract gives each input pin its gate area and part of the
+macro's own wire on that pin, but the GDS holds all of that wire, and a
+driver or a diode protects a gate only from the metal layer that joins
+it. A net into an SRAM input, or out of an SRAM output to a cell's input,
+can therefore break the rule in the GDS while the flow's own antenna check
+passes, and which nets do so depends on the route.
+
+Release 1.2 gives each such pin a diode (``sg13g2_antennanp``) of its own,
+before the first global route (``lp/diodes.tcl``, run from
+``lp/global_route.tcl``):
+
+- each SRAM input on a signal or clock net: a diode in one of the first
+  four rows past the SRAM's halo, at the free site nearest the pin along x
+  and y. The diodes are put in place first and held, and legalization moves
+  the cells that they cover. With the halo a placement blockage, each diode
+  stands 20 to 50 um from its pin along x and y (1,189 of the 1,264 within
+  30 um in run 23's final database);
+- each cell input on a net that an SRAM output drives: a diode at the cell,
+  placed by legalization.
+
+That is 1,456 diodes for the 1,264 SRAM inputs and 192 cell inputs of the
+tree stage's database. The ECO stage gives a new diode to any such pin that
+a repair has moved onto a new net (a buffer before an SRAM input or after
+an SRAM output; 8 in run 23), and stops if a pin is left without a diode
+within reach: the halo and 30 um for an SRAM input, 30 um for a cell input.
+The flow's own antenna repair adds its diodes as before (130 in run 23).
+Release 1.3 keeps all of them with release 1.2's base layers.
+
+``scripts/antenna_strict.sh`` measures the rule on the final GDS of every
+release with the kit's antenna deck, edited at run time so that a driver
+or diode counts only from the metal layer that joins it, and with the
+SRAMs' contents in place. A cumulative metal ratio above 200 and at most
+220 may stand on that deck and is listed with its figure; any other item
+fails the project's checks.
+
 13 Release 1.3
 ==============
 
@@ -947,7 +985,9 @@ changed nets, and each round adds the held nets that the router names in a
 violation with a changed net, at most three rounds. No fallback adds,
 moves or sizes a cell. A long net that breaks the antenna rule stops the
 stage, since no diode can be added, and is repaired by the route of that
-net to a higher layer near its gate.
+net to a higher layer near its gate. The diodes at the SRAMs' pins
+(section 12.8) are part of release 1.2's base layers, which release 1.3
+keeps.
 
 ``signoff/rxbf_slice_mute.toml`` (``rxbf_slice-mute``) judges release 1.3
 under the same locked limits, with the design pointed at the mute copy and

@@ -112,6 +112,18 @@ project. Each was seen to fail on a bad input, as the table states.
                                      budgets against each model            hand on run 08's views)
    ``scripts/lef_outline.py``        no pin, strap or obstruction of the   a supply strap drawn into the
                                      abstract in the notch                 notch (run by hand)
+   ``scripts/antenna_strict.sh``     antenna ratios of the final GDS,      ``tests/antenna_strict/``: a
+                                     with the SRAMs' contents, a driver    gate on a Metal1 plate at a
+                                     or diode counted only from the        ratio of 500 with no diode,
+                                     metal layer that joins it (the        and with a diode that only
+                                     kit's deck edited at run time); a     Metal2 joins (which the kit's
+                                     metal ratio over 200 and at most      own deck passes), and a
+                                     220 is listed and passes              missing GDS
+                                                                           (``make script-tests``)
+   ``lp/diodes.tcl``, at the end of  a diode beside every SRAM input       the release 1.2 tree stage's
+   the release 1.2 ECO stage         (within the halo and 30 um) and       database, which has none
+                                     every cell input that an SRAM         (1,456 pins without a diode,
+                                     output drives (within 30 um)          run by hand)
    ================================= ===================================== ===============================
 
 ``scripts/clock_report.tcl`` reports and judges nothing against a bar: the
@@ -155,6 +167,11 @@ document, sections 7.1 and 7.2.
 * The ECO stage repairs on extracted parasitics, but the nets that it creates
   have none (OpenROAD's EST-0027), so its new buffers are sized on pin loads
   alone; the sign-off run after it is the figure that counts.
+* The antenna figures that count for the die are the strict deck's on the
+  final GDS (``scripts/antenna_strict.sh``), which sign-off does not run; the
+  flow's ``check_antennas`` sees neither the wire inside an SRAM nor the
+  layer at which a diode joins. The strict deck lists ratios over 200 and at
+  most 220 as standing, and the project's checks pass them (section 8).
 * The release 1.1 ECO takes its taps by name from the release 1.0 netlist.
   Each tap was checked against the RTL for all of its input values while the
   ECO was built (run 12), but that check is not part of the build. The
@@ -420,3 +437,47 @@ Weaknesses of release 1.3's checks:
   sweep fail, not pass.
 - An ELEM write just after a STOP, and one that changes e_0 or e_1 while
   rows are in flight, are not tested.
+
+8 Antennas
+==========
+
+``scripts/antenna_strict.sh`` runs the kit's antenna deck, edited at run
+time, on a final GDS with the SRAMs' contents: each layer's ratio is taken
+as zero only where a diffusion of more than 0.16 um\ :sup:`2` (a driver or
+a diode) is joined through that layer or the layers below, and every net is
+held to the ratio without a diode, 200. The kit's deck as it stands gives a
+net its diode for every layer once any layer joins one. ``make checks``
+runs the script on every release's final GDS; a cumulative metal ratio
+over 200 and at most 220 is listed with its figure and passes, any other
+item fails.
+
+.. table:: Strict antenna check on the final GDS, run 23
+
+   ========= ======================= ==========================================
+   release   items over 220          metal ratios over 200, at most 220
+   ========= ======================= ==========================================
+   1.0       0                       200.4 and 201.1, one net each: inputs of
+                                     the flops ``g_lane[0].u_lane/tap[1]`` and
+                                     ``g_lane[2].u_lane/product[59]``
+   1.1       0                       the same two nets as release 1.0
+   1.2       0                       200.1 (an input of the flop
+                                     ``g_lane[0].u_lane/stage3_increment[1]``)
+                                     and 200.8 (the hold cell on the port net
+                                     of ``hwdata[22]``)
+   1.3       0                       the same two nets as release 1.2
+   ========= ======================= ==========================================
+
+No SRAM pin and no cell input behind an SRAM output has a ratio over 200 in
+any release. Each listed net is reported on Metal3 or Metal4 and on every
+layer above, since the ratio is cumulative. The port net of ``hwdata[22]``
+ends at the slice's pin; the die's wire adds to it (integration notes,
+section 9.3).
+
+Weaknesses:
+
+- The strict deck runs outside sign-off, in the project's checks, and
+  takes about 12 minutes a release at two threads.
+- The gates are reported by place; the instances named above were found by
+  hand from those places in the final databases.
+- The ECO stage's check counts a diode by distance from the pin, not by the
+  layer at which the route joins it; the strict deck is the measure.
