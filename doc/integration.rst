@@ -409,8 +409,10 @@ clock tree built for power and with spare cells, on release 1.0's
 floorplan. The outline, the pins, their order, the SRAM places and the grid
 are those of releases 1.0 and 1.1, so a die planned with the 1.1 abstract
 takes the 1.2 slice in place. Release 1.2 is signed off at the flow inputs
-of commit ``02bff41`` (run 18, with its release run). The changes for the
-die are given in the following table.
+of commit ``523ccb2`` (run 23, with its release run), with an antenna diode
+beside every SRAM input and every cell input that an SRAM output drives
+(specification, section 12.8). The changes for the die are given in the
+following table.
 
 .. table:: Changes from release 1.1 to 1.2
 
@@ -418,18 +420,21 @@ die are given in the following table.
    item                         change
    ============================ ============================================================
    power on the workload        40.9 mW in release 1.2 against 54.3 mW in release 1.1,
-                                of which the clock network 8.9 mW against 22.3 mW (run 18)
+                                of which the clock network 8.9 mW against 22.3 mW (run 23)
    function, registers, ports   unchanged from release 1.1
    scan chains                  2,373, 2,374, 2,372 and 92 flops on the same ports and
                                 clocks, in a new order, so the die regenerates its scan
                                 patterns
-   ``clk`` insertion            2.61 to 3.34 ns at the slow corner and 1.08 to 1.35 ns at
-                                the fast corner, on the flow's extraction (run 18)
+   ``clk`` insertion            2.59 to 3.28 ns at the slow corner and 1.07 to 1.33 ns at
+                                the fast corner, on the flow's extraction (run 23)
+   antenna diodes               1,464 ``sg13g2_antennanp`` at the SRAM inputs and the cell
+                                inputs that SRAM outputs drive, besides the flow's own
    spare cells                  39 clusters of 29 cells, listed in
                                 ``views_lp/spare_cells.rst``
    views                        ``views_lp/``: LEF, timing models, chain pin order and the
                                 spare cluster table (``make lp-views``); the GDS, netlists
-                                and SPEF are built in ``build/views_lp``
+                                and SPEF are built in ``build/views_lp``. The LEF's pin
+                                antenna areas differ from release 1.1's on 35 pins
    ============================ ============================================================
 
 Each spare cluster is centred on a clock leaf that drives at most six sinks,

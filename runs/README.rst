@@ -37,10 +37,16 @@ excluded. A dash marks a figure that the run did not reach.
    20  1.3 closing, out of memory    GDS, sign-off        +0.479 0.00   +0.106  0        0     55.4% routed            +1.091    +0.989
    21  1.3 closing run, clean clone  GDS, sign-off        +0.479 0.00   +0.106  0        0     55.4% routed            +1.091    +0.989
    22  1.3, both loop paths timed    GDS, sign-off        +0.479 0.00   +0.106  0        0     55.4% routed            +1.040    +0.887
+   23  1.2/1.3, SRAM antenna diodes  GDS, sign-off        +0.462 0.00   +0.102  0        0     55.6% routed            +1.124    +0.680
    === ============================= ==================== ====== ====== ======= ======== ===== ======================= ========= =========
 
-Run 22 is a closing run like run 21 with two checks changed and the layout
-unchanged: the loop figures are the worse of the w[n-1] and the w[n-2]
+Run 23 rebuilt release 1.2 with an antenna diode beside every SRAM input
+and every cell input that an SRAM output drives, and release 1.3's
+metal-only ECO on it, and signed both off (``make signoff RECORD=--record
+SIGNOFF_WAVES=lp,mute``, record ``9a426db``, and the release run of both;
+see its record). Its figures are release 1.3's; releases 1.0 and 1.1 were
+rebuilt unchanged and not judged by sign-off again. Run 22 is a closing run
+like run 21 with two checks changed and the layout unchanged: the loop figures are the worse of the w[n-1] and the w[n-2]
 paths into w[n-1] (the w[n-2] paths in both channels), and the ``shift``
 mode times ``scan_en``'s hold at the ``hclk`` registers (see its record).
 The loop figures of runs 03 to 21 time the w[n-1] paths alone. Run 21 is release 1.3's closing run, a whole ``make signoff
