@@ -7,14 +7,13 @@
 Run 23: releases 1.2 and 1.3 with antenna diodes at the SRAM pins
 =====================================================================
 
-Release 1.2's final GDS of run 22, measured with the SRAMs' own metal and
-gates and with a driver or diode counted only from the metal layer that
-joins it, broke the kit's antenna ratio of 200 on three SRAM address nets
-(278, 261 and 247 on Metal3, at ``g_lane[2]``'s ``B_ADDR[7]`` and
-``A_ADDR[5]`` and ``g_lane[0]``'s ``B_ADDR[9]``), and release 1.3, a
-metal-only change on it, kept them. The flow's ``check_antennas`` passed
-them: the SRAM's abstract holds only part of its own wire, and the kit's
-deck counts a diode for a net once any layer joins it.
+Until this run, release 1.2's flow put no diode at the SRAM pins: its
+antenna repair (``check_antennas`` and ``repair_antennas``) reads the
+SRAM's abstract, which holds only part of the macro's own wire, and the
+kit's deck counts a diode for a net once any layer joins it. Release 1.3,
+a metal-only change on release 1.2, kept that layout's base layers. The
+strict deck of section 2 was not run on the layouts of run 22, which this
+run replaced.
 
 Two changes were made:
 

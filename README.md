@@ -31,7 +31,7 @@ Releases 1.2 and 1.3 carry an antenna diode beside every SRAM input and
 every cell input that an SRAM output drives, 1,464 in all (specification,
 section 12.8): the wire inside an SRAM and the layer at which a diode joins
 a net are seen only in the GDS, where the strict antenna check of the
-project (`scripts/antenna_strict.sh`) now finds no SRAM net over the kit's
+project (`scripts/antenna_strict.sh`) finds no SRAM net over the kit's
 ratio of 200 in any release. Run 23 (one `make signoff RECORD=--record
 SIGNOFF_WAVES=lp,mute` in the working tree of `523ccb2`, whose build folder
 started empty, record `9a426db`) rebuilt the four releases, releases 1.0 and
