@@ -200,4 +200,5 @@ on a block of over 10,000 cells, and ``equiv`` that 143 (1.2) and 135
 ``.ci/run`` on a clean clone of ``523ccb2`` with an empty ``HOME`` and the
 environment reduced to ``PATH``, ``HOME``, ``PDK_ROOT``, ``FLOW_HOME`` and
 ``PYTHON_EXE``: exit 0 in 5 min 37 s, with ``tests/antenna_strict/run.sh``
-passing its four cases.
+passing its four cases. The same on a clean clone of ``ed924d0`` (the
+record, pictures and documents added): exit 0 in 4 min 36 s.
